@@ -227,6 +227,28 @@ signoff: final
 	cat $(FLOW_WORK)/signoff.log; \
 	exit $$status
 
+# RELEASE
+# The release bars on the base and both revisions, side by side, after make signoff has recorded
+# their figures. An open item fails a release run.
+RELEASE_CONFIGS = jilin_bsp jilin_bsp_eco1 jilin_bsp_eco2
+RELEASE_JOBS ?= 5
+RELEASE_DIR = build/release
+
+.PHONY: release
+release:
+	mkdir -p $(RELEASE_DIR)
+	for config in $(RELEASE_CONFIGS); do \
+	  ( signoff run signoff/$$config.toml --release -j $(RELEASE_JOBS) --out $(RELEASE_DIR)/$$config \
+	    > $(RELEASE_DIR)/$$config.log 2>&1; echo $$? > $(RELEASE_DIR)/$$config.status ) & \
+	done; \
+	wait; \
+	status=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	  tail -n 1 $(RELEASE_DIR)/$$config.log; \
+	  [ "$$(cat $(RELEASE_DIR)/$$config.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
 # HAND-OFF VIEWS
 # Written from the final database under build/views. VIEWS_DB and VIEWS_GDS can name another run.
 # VIEWS_PARASITICS=estimate lets the timing views come from a database without detailed routing,
@@ -286,7 +308,7 @@ views-sdc: $(VIEWS_SDC)
 # A monitor bound to each stream bank of the eco2 copy runs the workload and the write priority
 # test, and fails above the specification's bound of 2 cycles.
 .PHONY: eco2-refill-wait
-eco2-refill-wait: eco2-source
+eco2-refill-wait:
 	scripts/refill_wait.sh
 
 include eco/eco.mk

@@ -6,8 +6,8 @@ on limits, errors and mode changes, and on budgets. A second reading of the
 plan added six cases (R11 to R16), and the first routed pass added R17. The
 plans of the two ECOs were reviewed the same way, by a reviewer who had only
 the requirements, the specification and the plans, and added E1 to E7 (eco1)
-and E20 to E24 (eco2). Each row gives the failing case, its severity, the fix
-and the test or run that covers it.
+and E20 to E24 (eco2). Gate simulation of eco1 added E8. Each row gives the
+failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +234,30 @@ and the test or run that covers it.
      - Each revision is the base plus one change, and no combined revision
        exists. The ``ID`` field lists 0x01 base, 0x02 eco1 and 0x03 eco2.
      - bench ``bypass_align`` and ``regs``: ``ID`` read
+   * - E8
+     - ``reset_min`` from a random start state applies the core reset alone,
+       with ``lite_rst_n`` never asserted, and then runs case
+       ``after_reset``. Only ``lite_rst_n`` cleared ``PROFILE``, so
+       ``PROFILE[0]`` kept its start-up value and the lanes' force followed
+       it. In four-state gate simulation of the eco1 netlists the bypass
+       results of lane 5 go unknown (seed 3, result 9 of ``after_reset`` at
+       cycle 158), and two-state gates give random values. The RTL passed
+       only because ``if (range_align)`` treats an unknown condition as
+       false.
+     - high
+     - A core reset clears ``PROFILE[0]`` as well. ``profile_q`` takes
+       ``core_rst_n`` as a second synchronous reset, and no write meets it,
+       because the AXI4-Lite handshakes are closed while the core is in
+       reset. A ``PROFILE`` write also needs a channel taken at its edge,
+       because the held-channel flags keep their start-up state without
+       ``lite_rst_n``, and in four-state gates they wrote an unknown
+       ``PROFILE`` again once the core reset ended. A write accepted before
+       a core reset is cleared by it, which replaces the rule of E6 that it
+       survives.
+     - bench ``reset_min`` on the netlists (sign-off gate simulation and the
+       netlist four-state check); bench ``bypass_align``: ``PROFILE`` 1, a
+       core reset alone, ``PROFILE`` reads 0 and the next ``BYP_RUN`` is not
+       aligned
    * - E20
      - eco2: the refill that a waiting write displaces is not served in the
        next cycle. Bank 0 with three lanes discarding and a write offered

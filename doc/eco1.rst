@@ -58,8 +58,9 @@ else in the interface document holds.
    * - 0x008
      - ``PROFILE``
      - RW
-     - 0
-     - [0] bypass alignment. Bits 31 to 1 read 0 and ignore writes.
+     - 0, after either reset
+     - [0] bypass alignment, cleared by ``rst_n`` and by ``lite_rst_n``.
+       Bits 31 to 1 read 0 and ignore writes.
 
 .. list-table:: Operation
    :header-rows: 1
@@ -76,8 +77,10 @@ else in the interface document holds.
 - ``BYP_RUN``: with ``PROFILE[0]`` set and ``NOALIGN`` clear, the range is set
   to 256 before the first bin, and the offset and bit position are kept. Bits 6
   to 4 and 51 to 8 must be 0.
-- ``PROFILE`` is written like ``CONTROL``. ``lite_rst_n`` clears it, and
-  ``rst_n`` keeps it.
+- ``PROFILE`` is written like ``CONTROL``, and both resets clear it, as
+  given under Sampling and resets below.
+- In the resets table ``rst_n`` also clears ``PROFILE`` and keeps ``CONTROL``
+  and the context bank contents.
 - The specification's ECOs bullet for eco1 reads: an AXI4-Lite bit at
   ``PROFILE[0]`` forces the range to 256 at the start of each bypass run
   inside the lane loop, except a run marked ``NOALIGN``.
@@ -101,6 +104,9 @@ else in the interface document holds.
        operations in different lanes.
    * - write of ``PROFILE`` during a run
      - The run finishes as it started.
+   * - write of ``PROFILE`` and a core reset
+     - A write accepted before the reset is cleared by it. None is accepted
+       during it, and one accepted after it keeps its value.
 
 To change the mode at a known operation, the host sends ``SYNC`` to the lanes,
 waits for its response, writes ``PROFILE`` and waits for the write response
@@ -165,13 +171,38 @@ it is set at every edge of the run at which ``PROFILE[0]`` is clear. A later
 write of ``PROFILE`` can therefore only end the force, and by then the range
 is 256 and stays so. No run is half aligned.
 
-- A core reset keeps ``PROFILE``. During it the sequencer's next busy state is
-  0, so no force happens, and the range takes 510 as in the base.
-- ``lite_rst_n`` clears ``PROFILE[0]``. For the lanes this is a write of 0 at
-  the first edge that samples it low, and runs in flight finish as they
-  started. A write accepted at or before that edge is cleared with the rest,
-  and its response is dropped if it has not been taken. A write offered
-  during the reset is accepted after it and keeps its value.
+Both resets clear ``PROFILE[0]``, so the lanes leave either reset with the
+base decoding, whatever the register held before. ``profile_q`` is clocked by
+``lite_clk`` and takes the core logic's reset (``core_rst_n``, the last of the
+four reset flops) as a second synchronous reset. Below, S is the first ``clk``
+edge that samples ``rst_n`` low, N is the number of edges that sample it low
+(at least 8), and an AXI4-Lite edge is a ``clk`` edge at which ``lite_clk``
+rises.
+
+- The core logic is in reset at edges S+4 to S+N+3. ``PROFILE[0]`` is cleared
+  at every AXI4-Lite edge among them, the first being S+4 or S+5, so a reset of
+  minimum length clears it at exactly four of them.
+- A write of ``PROFILE`` accepted before the core reset, at the latest at the
+  first AXI4-Lite edge after S (S+1 or S+2), is answered OKAY and then
+  cleared. The ready outputs are low from that edge until the core logic has
+  left reset, so no write is accepted during it. A write offered meanwhile is
+  accepted at S+N+6 or later and keeps its value.
+- After a core reset alone ``PROFILE`` reads 0 until the next write, and every
+  ``BYP_RUN`` decodes at its current range, as in the base. This holds from
+  any start state, because ``PROFILE`` is written only at an edge that takes a
+  channel of the write. The slave's held-channel flags, which only
+  ``lite_rst_n`` clears, cannot write it by themselves.
+- Every lane gets edge S+4 through its clock gate and resets its sequencer
+  there, so operations in flight are dropped as in the base and no run sees
+  the clear. A run that loads after a write of 1 accepted at S+1 or S+2 is
+  aligned, but it is dropped at S+4 with the rest. From S+4 the next busy
+  state is 0, so no force happens, and the range takes 510 as in the base.
+- ``lite_rst_n`` clears ``PROFILE[0]`` at every AXI4-Lite edge that samples it
+  low. For the lanes this is a write of 0 at the first such edge, and runs in
+  flight finish as they started. A write accepted at or before that edge is
+  cleared with the rest, and its response is dropped if it has not been
+  taken. A write offered during the reset is accepted after it and keeps its
+  value.
 - ``x_step`` has no reset. The force also needs the next busy state, which is
   0 during reset and until the first operation loads, so the range never
   takes an unknown value.
@@ -187,8 +218,10 @@ RTL change
    * - Module
      - Change
    * - ``bsp_regs``
-     - ``BLOCK_ID`` 0x4253_5002. ``profile_q`` at word address 2, written and
-       reset like ``control_q`` and read back. Output ``bypass_align``.
+     - ``BLOCK_ID`` 0x4253_5002. ``profile_q`` at word address 2, written
+       like ``control_q`` but only at an edge that takes a write channel
+       (``profile_write``), cleared by ``lite_rst_n`` or ``core_rst_n`` and
+       read back. Output ``bypass_align``.
    * - ``jilin_bsp``
      - ``bypass_align`` from ``u_regs`` to every lane.
    * - ``bsp_lane``
@@ -241,9 +274,11 @@ behind any hold buffers.
 The 54 range registers (``range_q[0]$_SDFFE_PP0P_`` and
 ``range_q[1]$_SDFFE_PP1P_`` to ``range_q[8]`` in each ``u_decoder``) are
 SDFHx1 flops. No lane gets a new flop. In ``u_regs`` the stage adds
-``profile_q``, its write decode and reset, and the read change in front of the
-read data registers of ``cfg_rdata[0]`` and ``cfg_rdata[1]`` (``PROFILE[0]``
-on bit 0 for address 2, bits 1 and 0 of the new ``ID`` for address 0).
+``profile_q``, its write decode, its reset from ``lite_rst_n`` and from the
+``u_regs`` input ``core_rst_n`` (the output of ``core_reset_q[3]``), and the
+read change in front of the read data registers of ``cfg_rdata[0]`` and
+``cfg_rdata[1]`` (``PROFILE[0]`` on bit 0 for address 2, bits 1 and 0 of the
+new ``ID`` for address 0).
 
 Synthesis of the patched RTL names some registers differently from the base
 netlist. ``x_busy``, ``x_code`` and ``x_step`` become plain flops
@@ -306,14 +341,14 @@ Verification
 
 The reference model takes a revision, base by default, so every base case and
 result is unchanged. In eco1 it holds ``PROFILE[0]``, changed by register
-writes that stand in the operation sequence, accepts bit 7 of ``BYP_RUN``, and
-aligns before the first bin of an aligned run. ``python3 -m model.cases
---revision eco1 tests/cases`` writes the base folders unchanged and four
-``align_*`` folders, whose ``writes.hex`` gives each ``PROFILE`` write and how
-the testbench makes it. ``python3 -m model.selftest --revision eco1
+writes that stand in the operation sequence and cleared by either reset,
+accepts bit 7 of ``BYP_RUN``, and aligns before the first bin of an aligned
+run. ``python3 -m model.cases --revision eco1 tests/cases`` writes the base
+folders unchanged and four ``align_*`` folders, whose ``writes.hex`` gives each
+``PROFILE`` write and how the testbench makes it. ``python3 -m model.selftest --revision eco1
 tests/cases`` adds a round trip with aligned groups that checks the offset at
-every alignment, the parallel step above, and the vector files of the new
-cases.
+every alignment, the parallel step above, a run after a core reset with
+``PROFILE[0]`` set, and the vector files of the new cases.
 
 The testbench adds one run, ``+test=bypass_align``, the twelfth that the
 sign-off's bench allows. The base runs are unchanged apart from ``ID``, the
@@ -331,6 +366,9 @@ with ``+cases=``, and a missing case fails the run.
    * - ``ID``, and ``PROFILE`` written with ``cfg_wstrb`` 0 and with bits 31
        to 1 set
      - read-back
+   * - ``PROFILE`` 1, then a core reset alone at minimum length
+     - ``PROFILE`` reads 0, then ``align_reset_off``, whose first ``BYP_RUN``
+       gives another result in every lane if it is aligned
    * - ``align_ops`` back to back, with idle gaps between operations, and with
        stream gaps and result backpressure
      - ``PROFILE[0]`` clear with ``NOALIGN`` at random, an aligned run after
@@ -349,31 +387,40 @@ with ``+cases=``, and a missing case fails the run.
        chosen so that every first aligned run of a lane gives other values.
        Only ``BYP_RUN`` comes between the write and the ``LANE_START`` that
        rejoins the lanes.
-   * - core reset at minimum length starting 4 cycles before to 7 cycles
-       after a ``PROFILE`` write of 1 and of 0
-     - ``ID`` and ``PROFILE`` read in the first cycle after the reset, then
+   * - core reset at minimum length starting in every cycle from 4 before to
+       7 after a ``PROFILE`` write of 1 and of 0 is offered
+     - ``ID`` and ``PROFILE`` read after the reset, the written value if
+       the write is accepted after the reset and 0 if before, then
        ``align_reset_on`` or ``align_reset_off``
-   * - AXI4-Lite reset at minimum length over the same cycles of a write of 1
+   * - AXI4-Lite reset at minimum length over the same cycles of a write of 1,
+       after a core reset
      - ``PROFILE`` 1 only when the write is accepted after the reset, then
        the matching case
    * - core reset at each of 21 cycles over a context-coded run and the
-       aligned run behind it
-     - ``PROFILE`` kept, ``align_reset_on`` afterwards
+       aligned run behind it, with ``PROFILE`` 1
+     - ``PROFILE`` 0, ``align_reset_off`` afterwards
    * - AXI4-Lite reset one cycle after an aligned run loads
      - the run stays aligned, ``PROFILE`` reads 0
 
 The sustained workload keeps its base case, since the revision adds no cycle.
 
 On the patched sources the sign-off's design, bench, coverage and mutant
-checks pass: 12 runs, 100% of 755 lines and 459 branches, 30 of 30 and 20 of
-20 mutants. No mutant of that draw falls in the new logic, so five hand-made
+checks pass: 12 runs, 100% of 757 lines and 460 branches, 30 of 30 and 20 of
+20 mutants. No mutant of that draw falls in the new logic, so six hand-made
 faults stand in for them (a force that follows ``PROFILE`` without a sample,
 the sense of ``NOALIGN`` inverted, the force inside the update chain,
-``PROFILE`` kept through ``lite_rst_n``, and the base ``ID``), and each one
-fails ``+test=bypass_align``. The workload reaches 86.8% of the peak
-context-coded bin rate, as in the base. The four-state check passes in Icarus
-for ``reset_min``, ``regs`` and ``bypass_align`` on the patched RTL. Gate-level
-simulation, equivalence and every check of the ECO netlist have not been run.
+``PROFILE`` kept through ``lite_rst_n``, ``PROFILE`` kept through a core
+reset, and the base ``ID``), and each one fails ``+test=bypass_align``. The
+workload reaches 86.8% of the peak context-coded bin rate, as in the base.
+
+The four-state check passes in Icarus for ``reset_min``, ``regs``,
+``reset_core``, ``reset_lite`` and ``bypass_align`` on the patched RTL, and
+so do the same five runs on the resynthesized netlist (``make eco1-synth``)
+with the kit's cell functions. On that netlist ``reset_min`` at seed 3 failed
+at cycle 158 while only ``lite_rst_n`` cleared ``PROFILE``, and again when the
+core reset cleared it but a write did not need a channel taken. The ECO stage
+has not been run on this RTL, so equivalence and every check of the ECO
+netlist and of the final netlist are open.
 
 Open points
 -----------

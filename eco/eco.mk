@@ -39,12 +39,15 @@ eco_session = $(call eco_orfs,$(1)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/e
 # variant NAME, as for the closed base.
 # The detailed route of a few nets still walks the whole die and takes about 28 GB, like the base's
 # own route, so the revisions' fast sessions take turns on a lock even under make -j.
+# Own checks that only one revision has
+ECO_CHECKS_eco2 = refill-wait
+
 define eco_rules
 $(call stamp,$(1)-synth,synth,$(sort $(wildcard eco/$(1)/*.patch)))
 $(call stamp,$(1)-stage,final,eco/$(1)/eco.tcl $(ECO_STAGE_INPUTS) $(STAMPS)/$(1)-synth)
 $(call stamp,$(1)-final,$(1)-stage,$(FINAL_INPUTS))
 
-.PHONY: $(1) $(1)-synth $(1)-stage $(1)-views $(1)-signoff $(1)-scan-sim $(1)-xcheck-netlist $(1)-skew \
+.PHONY: $(1) $(1)-synth $(1)-stage $(1)-views $(1)-signoff $(1)-xcheck $(1)-scan-sim $(1)-xcheck-netlist $(1)-skew \
 	$(1)-vt $(1)-outline $(1)-idle-power
 
 $(1)-synth: $(ECO_WORK)/$(1)/synth.v
@@ -83,6 +86,11 @@ $(1)-views: $(ECO_WORK)/$(1)/final.odb
 	$(MAKE) views ECO_VIEWS= VIEWS_DB=$(ECO_WORK)/$(1)/final.odb VIEWS_GDS=$(ECO_WORK)/$(1)/final.gds \
 	  VIEWS_DIR=$(ECO_WORK)/$(1)/views
 
+# Four-state reset check of the patched RTL, with the copy's bench and cases.
+$(1)-xcheck:
+	$(MAKE) xcheck XCHECK_SOURCES="$(ECO_WORK)/$(1)/src/rtl/*.sv" XCHECK_BENCH=$(ECO_WORK)/$(1)/src/tb/jilin_bsp_tb.sv \
+	  XCHECK_DIR=$(ECO_WORK)/$(1)/xcheck XCHECK_ARGS=+cases=$(ECO_WORK)/$(1)/src/tests/cases/
+
 $(1)-scan-sim: $(ECO_WORK)/$(1)/final.odb
 	$(MAKE) scan-sim SCAN_DB=$(ECO_WORK)/$(1)/final.odb SCAN_DIR=$(ECO_WORK)/$(1)/scan
 
@@ -107,7 +115,7 @@ $(1)-idle-power: $(ECO_WORK)/$(1)/final.odb
 $(1)-signoff: $(ECO_WORK)/$(1)/final.odb
 	status=0; \
 	signoff run signoff/jilin_bsp_$(1).toml --record -j $(SIGNOFF_JOBS) > $(ECO_WORK)/$(1)/signoff.log 2>&1 || status=1; \
-	for check in skew vt outline idle-power scan-sim xcheck-netlist; do $(MAKE) $(1)-$$$$check || status=1; done; \
+	for check in skew vt outline idle-power xcheck scan-sim xcheck-netlist $(ECO_CHECKS_$(1)); do $(MAKE) $(1)-$$$$check || status=1; done; \
 	cat $(ECO_WORK)/$(1)/signoff.log; \
 	exit $$$$status
 endef

@@ -14,6 +14,10 @@ set profile_neighbour u_regs/control_q
 set read_registers {u_regs/cfg_rdata[0] u_regs/cfg_rdata[1]}
 set ready_register u_regs/cfg_arready
 
+# Either reset clears the profile register. The core reset enters bsp_regs as a module input, which
+# the flat database carries on the net of the last reset synchronizer stage.
+set module_inputs [dict create core_rst_n {core_reset_q[3]}]
+
 proc gate {name master pins} {
   set inst [add_instance $name $master]
   dict for {pin net} $pins {
@@ -55,7 +59,7 @@ if {$step eq "edit"} {
   set copied [dict create]
   set copies 0
   proc copy_net {net} {
-    global cells inputs aliases drivers copied copies scope
+    global cells inputs aliases drivers copied copies scope module_inputs
     while {[dict exists $aliases $net]} {
       set net [dict get $aliases $net]
     }
@@ -80,6 +84,11 @@ if {$step eq "edit"} {
       }
     } elseif {[dict exists $inputs $net] && [$::block findBTerm $net] ne "NULL"} {
       set result [port_signal $net]
+    } elseif {[dict exists $inputs $net] && [dict exists $module_inputs $net]} {
+      set result [$::block findNet [escaped [dict get $module_inputs $net]]]
+      if {$result eq "NULL"} {
+        utl::error FLW 134 "net [dict get $module_inputs $net] for the input $net of $scope not found"
+      }
     } else {
       utl::error FLW 132 "the resynthesized net $net of $scope is neither a cell output nor an input port"
     }

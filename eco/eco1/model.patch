@@ -1,6 +1,6 @@
 diff -ruN orig/model/align_cases.py edit/model/align_cases.py
 --- orig/model/align_cases.py	1970-01-01 00:00:00.000000000 +0000
-+++ edit/model/align_cases.py	2026-12-23 07:34:12.756902361 +0000
++++ edit/model/align_cases.py	2026-12-23 15:54:15.381319589 +0000
 @@ -0,0 +1,365 @@
 +import copy
 +
@@ -328,8 +328,8 @@ diff -ruN orig/model/align_cases.py edit/model/align_cases.py
 +
 +
 +# AFTER A RESET
-+# One case for each value of PROFILE[0], with the same operations. The data is chosen so that each gives
-+# another result under the other value.
++# One case for each value of PROFILE[0], with the same operations. The data is chosen so that the first
++# BYP_RUN of each gives another result in every lane under the other value, which must also be defined.
 +
 +def align_reset_case(seed, profile):
 +    for attempt in range(100):
@@ -338,7 +338,7 @@ diff -ruN orig/model/align_cases.py edit/model/align_cases.py
 +        try:
 +            other = run(case.beats, case.operations, "eco1", writes)[0]
 +        except ModelError:
-+            return case
++            continue
 +        run_result = case.results[1]
 +        if all((other[1] ^ run_result) >> (16 * lane) & 0xFFFF for lane in range(LANES)):
 +            return case
@@ -368,8 +368,8 @@ diff -ruN orig/model/align_cases.py edit/model/align_cases.py
 +    "align_reset_off": lambda: align_reset_case(3, 0),
 +}
 diff -ruN orig/model/bsp.py edit/model/bsp.py
---- orig/model/bsp.py	2026-12-23 07:24:06.550454810 +0000
-+++ edit/model/bsp.py	2026-12-23 07:24:51.928044531 +0000
+--- orig/model/bsp.py	2026-12-23 15:29:08.449887028 +0000
++++ edit/model/bsp.py	2026-12-23 15:40:55.990070776 +0000
 @@ -17,6 +17,13 @@
  
  RESULT_OPCODES = (CTX_RUN, BYP_RUN, TERM, RAW)
@@ -427,7 +427,7 @@ diff -ruN orig/model/bsp.py edit/model/bsp.py
          if opcode == TERM:
              return self.terminate()
          if opcode == RAW:
-@@ -263,22 +277,35 @@
+@@ -263,22 +277,45 @@
  # BLOCK
  
  class Block:
@@ -446,6 +446,16 @@ diff -ruN orig/model/bsp.py edit/model/bsp.py
 +    def write(self, address, value):
 +        if self.revision == "eco1" and address == ADDRESS_PROFILE:
 +            self.profile = value & 1
++
++    # Either reset clears PROFILE[0]. A core reset also drops the rings and restarts every lane with its
++    # context bank kept.
++    def reset(self, core):
++        self.profile = 0
++        if core:
++            banks = [lane.contexts.bank for lane in self.lanes]
++            self.lanes = [Lane(index) for index in range(LANES)]
++            for lane, bank in zip(self.lanes, banks):
++                lane.contexts.bank = bank
  
      def push(self, beat):
          destination = (beat >> 128) & 7
@@ -467,7 +477,7 @@ diff -ruN orig/model/bsp.py edit/model/bsp.py
              return None
  
          if opcode == CTX_READ:
-@@ -290,20 +317,28 @@
+@@ -290,20 +327,28 @@
              stopped = sum(int(self.lanes[lane].stopped) << lane for lane in lanes)
              return "response", stopped << 16 | (operands & 0xFFFF)
  
@@ -502,8 +512,8 @@ diff -ruN orig/model/bsp.py edit/model/bsp.py
              continue
          kind, value = outcome
 diff -ruN orig/model/cabac.py edit/model/cabac.py
---- orig/model/cabac.py	2026-12-23 07:24:06.550512267 +0000
-+++ edit/model/cabac.py	2026-12-23 07:24:41.939477049 +0000
+--- orig/model/cabac.py	2026-12-23 15:29:08.449940528 +0000
++++ edit/model/cabac.py	2026-12-23 15:29:08.461792412 +0000
 @@ -109,6 +109,10 @@
          self.renormalize()
          return bin_, update(codec, entry, bin_)
@@ -526,9 +536,9 @@ diff -ruN orig/model/cabac.py edit/model/cabac.py
          self.low <<= 1
          if bin_:
 diff -ruN orig/model/cases.py edit/model/cases.py
---- orig/model/cases.py	2026-12-23 07:24:06.550282387 +0000
-+++ edit/model/cases.py	2026-12-23 07:29:05.929225426 +0000
-@@ -714,9 +714,24 @@
+--- orig/model/cases.py	2026-12-23 15:29:08.449740384 +0000
++++ edit/model/cases.py	2026-12-23 15:29:08.462025619 +0000
+@@ -744,9 +744,24 @@
              handle.write(f"{value:0{digits}x}\n")
  
  
@@ -553,7 +563,7 @@ diff -ruN orig/model/cases.py edit/model/cases.py
      write_words(os.path.join(folder, "meta.hex"), meta, 8)
      write_words(os.path.join(folder, "stream.hex"), case.beats, 33)
      write_words(os.path.join(folder, "ops.hex"), case.operations, 16)
-@@ -724,13 +739,25 @@
+@@ -754,13 +769,25 @@
      write_words(os.path.join(folder, "responses.hex"), case.responses, 8)
  
  
@@ -584,8 +594,8 @@ diff -ruN orig/model/cases.py edit/model/cases.py
          print(f"{name}: {len(case.beats)} beats, {len(case.operations)} operations, "
                f"{len(case.results)} results, {len(case.responses)} responses, hold {case.hold}")
 diff -ruN orig/model/script.py edit/model/script.py
---- orig/model/script.py	2026-12-23 07:24:06.550568793 +0000
-+++ edit/model/script.py	2026-12-23 07:25:07.931291756 +0000
+--- orig/model/script.py	2026-12-23 15:29:08.449990361 +0000
++++ edit/model/script.py	2026-12-23 15:29:08.462291286 +0000
 @@ -27,12 +27,14 @@
  
  
@@ -682,9 +692,9 @@ diff -ruN orig/model/script.py edit/model/script.py
      def check(self, results, responses, block):
          result_index = 0
 diff -ruN orig/model/selftest.py edit/model/selftest.py
---- orig/model/selftest.py	2026-12-23 07:24:06.550637181 +0000
-+++ edit/model/selftest.py	2026-12-23 07:29:36.968659507 +0000
-@@ -130,6 +130,119 @@
+--- orig/model/selftest.py	2026-12-23 15:29:08.450056415 +0000
++++ edit/model/selftest.py	2026-12-23 15:41:05.546350688 +0000
+@@ -130,6 +130,140 @@
              return
  
  
@@ -800,11 +810,32 @@ diff -ruN orig/model/selftest.py edit/model/selftest.py
 +    except bsp.ModelError:
 +        pass
 +
++    # Either reset clears PROFILE. After a core reset the first run of lane 0 must decode as with PROFILE[0]
++    # clear, and the lane's context bank must keep its word.
++    word = random.Random(5).getrandbits(128)
++    outcomes = []
++    for profile, core_reset in ((1, True), (1, False), (0, False)):
++        block = bsp.Block("eco1")
++        block.issue(bsp.ctx_write(0x01, 7, 0x2A))
++        block.write(bsp.ADDRESS_PROFILE, profile)
++        if core_reset:
++            block.reset(core=True)
++            expect(block.profile == 0, "PROFILE kept through a core reset")
++            expect(block.issue(bsp.ctx_read(0x01, 7)) == ("response", 0x2A), "context bank lost in a core reset")
++        block.push(1 << 131 | word)
++        block.issue(bsp.lane_start(0x01, 0))
++        outcomes.append(block.issue(bsp.byp_run(0x01, 16)))
++    expect(outcomes[0] == outcomes[2] != outcomes[1],
++           f"BYP_RUN after a core reset with PROFILE 1 gives {outcomes[0]}, aligned {outcomes[1]}, unaligned {outcomes[2]}")
++    block.write(bsp.ADDRESS_PROFILE, 1)
++    block.reset(core=False)
++    expect(block.profile == 0, "PROFILE kept through an AXI4-Lite reset")
++
 +
  # CONTEXT WINDOW RULES
  
  def check_window():
-@@ -176,9 +289,9 @@
+@@ -176,9 +310,9 @@
  
  # VECTORS
  
@@ -816,7 +847,7 @@ diff -ruN orig/model/selftest.py edit/model/selftest.py
              try:
                  case = make()
              except Exception as error:
-@@ -204,14 +317,16 @@
+@@ -204,14 +338,16 @@
          return [int(line, 16) for line in handle.read().split()][:count]
  
  
@@ -836,7 +867,7 @@ diff -ruN orig/model/selftest.py edit/model/selftest.py
          except (OSError, ValueError) as error:
              failures.append(f"case {name}: {error}")
              continue
-@@ -222,16 +337,27 @@
+@@ -222,16 +358,27 @@
              failures.append(f"case {name}: a stream word is wider than 132 bits")
          if any(result >> (16 * bsp.LANES) for result in results):
              failures.append(f"case {name}: a result field above lane {bsp.LANES - 1} is not 0")
@@ -865,7 +896,7 @@ diff -ruN orig/model/selftest.py edit/model/selftest.py
      check_tables()
      check_dual_rate()
      for seed in range(40):
-@@ -239,9 +365,14 @@
+@@ -239,9 +386,14 @@
          round_trip(H266, seed)
      check_window()
      check_absent_lanes()

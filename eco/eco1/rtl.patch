@@ -1,6 +1,6 @@
 diff -ruN orig/rtl/bsp_lane.sv edit/rtl/bsp_lane.sv
---- orig/rtl/bsp_lane.sv	2026-12-23 07:24:06.545686264 +0000
-+++ edit/rtl/bsp_lane.sv	2026-12-23 07:40:09.397897672 +0000
+--- orig/rtl/bsp_lane.sv	2026-12-23 15:29:08.444897238 +0000
++++ edit/rtl/bsp_lane.sv	2026-12-23 15:29:08.465048197 +0000
 @@ -3,6 +3,7 @@
      input  logic         clk,
      input  logic         core_rst_n,
@@ -103,8 +103,8 @@ diff -ruN orig/rtl/bsp_lane.sv edit/rtl/bsp_lane.sv
              x_result <= 16'd0;
          end else begin
 diff -ruN orig/rtl/bsp_lane_decoder.sv edit/rtl/bsp_lane_decoder.sv
---- orig/rtl/bsp_lane_decoder.sv	2026-12-23 07:24:06.545850432 +0000
-+++ edit/rtl/bsp_lane_decoder.sv	2026-12-23 07:52:31.341642738 +0000
+--- orig/rtl/bsp_lane_decoder.sv	2026-12-23 15:29:08.445010550 +0000
++++ edit/rtl/bsp_lane_decoder.sv	2026-12-23 15:29:08.465455459 +0000
 @@ -8,6 +8,7 @@
      input  logic        bin_finish,       // stage B
      input  logic        bypass_go,
@@ -149,8 +149,8 @@ diff -ruN orig/rtl/bsp_lane_decoder.sv edit/rtl/bsp_lane_decoder.sv
      end
  
 diff -ruN orig/rtl/bsp_regs.sv edit/rtl/bsp_regs.sv
---- orig/rtl/bsp_regs.sv	2026-12-23 07:24:06.546168998 +0000
-+++ edit/rtl/bsp_regs.sv	2026-12-23 07:26:54.950469604 +0000
+--- orig/rtl/bsp_regs.sv	2026-12-23 15:29:08.445313988 +0000
++++ edit/rtl/bsp_regs.sv	2026-12-23 17:26:50.750264219 +0000
 @@ -33,14 +33,16 @@
      input  logic [LANES-1:0]      lane_ctx_bin,
      input  logic                  issue_stalled,
@@ -178,29 +178,32 @@ diff -ruN orig/rtl/bsp_regs.sv edit/rtl/bsp_regs.sv
      logic        clear_pulse_q;
      logic [16:0] status_q;
      logic [31:0] bin_count_q;
-@@ -120,15 +123,21 @@
-     always_ff @(posedge lite_clk) begin
-         if (!lite_rst_n) begin
-             control_q     <= 1'b0;
-+            profile_q     <= 1'b0;
-             clear_pulse_q <= 1'b0;
-         end else begin
-             if (write_fire && (write_addr == ADDR_CONTROL)) begin
-                 control_q <= write_bit;
-             end
-+            if (write_fire && (write_addr == ADDR_PROFILE)) begin
-+                profile_q <= write_bit;
-+            end
-             clear_pulse_q <= write_fire && (write_addr == ADDR_COUNTER_CLEAR) && write_bit;
+@@ -129,6 +132,24 @@
          end
      end
  
++    // A core reset clears PROFILE as well, so that the lanes leave a core reset alone with the base decoding
++    // and not with a start-up value. lite_open keeps the handshakes closed during the reset, so no write meets
++    // it. A write must also take a channel at its edge, as every real write does, because only lite_rst_n
++    // clears the held-channel flags and their start-up state must not write PROFILE.
++    logic profile_write;
++
++    assign profile_write = write_fire && (aw_take || w_take) && (write_addr == ADDR_PROFILE);
++
++    always_ff @(posedge lite_clk) begin
++        if (!lite_rst_n || !core_rst_n) begin
++            profile_q <= 1'b0;
++        end else if (profile_write) begin
++            profile_q <= write_bit;
++        end
++    end
++
 +    assign bypass_align = profile_q;
 +
      assign cfg_awready = awready_q;
      assign cfg_wready  = wready_q;
      assign cfg_bvalid  = bvalid_q;
-@@ -155,6 +164,7 @@
+@@ -155,6 +176,7 @@
          case (cfg_araddr[11:2])
              ADDR_ID:          read_value = BLOCK_ID;
              ADDR_CONTROL:     read_value = {31'h0, control_q};
@@ -209,8 +212,8 @@ diff -ruN orig/rtl/bsp_regs.sv edit/rtl/bsp_regs.sv
              ADDR_BIN_COUNT:   read_value = bin_count_q;
              ADDR_CYCLE_COUNT: read_value = cycle_count_q;
 diff -ruN orig/rtl/jilin_bsp.sv edit/rtl/jilin_bsp.sv
---- orig/rtl/jilin_bsp.sv	2026-12-23 07:24:06.546371166 +0000
-+++ edit/rtl/jilin_bsp.sv	2026-12-23 07:26:54.951178310 +0000
+--- orig/rtl/jilin_bsp.sv	2026-12-23 15:29:08.445588733 +0000
++++ edit/rtl/jilin_bsp.sv	2026-12-23 15:29:08.465909999 +0000
 @@ -121,6 +121,7 @@
      logic [7:0]             ord_mask;
      logic                   ord_ready;

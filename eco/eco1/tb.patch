@@ -1,6 +1,6 @@
 diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
---- orig/tb/jilin_bsp_tb.sv	2026-12-23 07:24:06.546499166 +0000
-+++ edit/tb/jilin_bsp_tb.sv	2026-12-23 08:06:38.305315031 +0000
+--- orig/tb/jilin_bsp_tb.sv	2026-12-23 15:29:08.445721952 +0000
++++ edit/tb/jilin_bsp_tb.sv	2026-12-23 15:46:43.202781425 +0000
 @@ -22,6 +22,10 @@
    localparam int DMA_SETTLE = 8;           // cycles for the input buffer to empty into the rings
    localparam int DMA_POLL = 128;
@@ -121,7 +121,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
      load_case("random_2");
      start_engine(1'b0);
      wait_results_fraction(1, 3);
-@@ -1614,7 +1655,7 @@
+@@ -1627,7 +1668,7 @@
      lite_write(ADDRESS_CONTROL, 32'h0, 4'h2);
      expect_register(ADDRESS_CONTROL, 32'h0, "after writing 0 with cfg_wstrb 2");
      lite_write(ADDRESS_PROFILE, 32'hFFFF_FFFF, 4'hF);
@@ -130,7 +130,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
  
      // address and data apart, in both orders
      lite_write_apart(ADDRESS_CONTROL, 32'h1, 1'b1, 0);
-@@ -1632,7 +1673,7 @@
+@@ -1645,7 +1686,7 @@
        expect_register(unlisted[i], 32'h0, $sformatf("unlisted address 0x%03h after a write", unlisted[i]));
      end
      expect_register(ADDRESS_CONTROL, 32'h0, "after writes to unlisted addresses");
@@ -139,7 +139,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
      expect_register(ADDRESS_BIN_COUNT, 32'h0, "after writes to unlisted addresses");
  
      // ring levels with no lane started
-@@ -1708,6 +1749,325 @@
+@@ -1721,6 +1762,339 @@
      lite_write(ADDRESS_CONTROL, 32'h0, 4'hF);
    endtask
  
@@ -335,6 +335,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
 +    longint reset_high;
 +    longint run_accept;
 +    logic   value;
++    logic   kept;
 +    int     run_index;
 +    initial_reset();
 +
@@ -349,6 +350,10 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
 +    expect_register(ADDRESS_PROFILE, 32'h1, "after writing 80000001");
 +    expect_register(ADDRESS_CONTROL, 32'h0, "after writes of PROFILE");
 +
++    // core reset alone with PROFILE set: PROFILE reads 0 and the next BYP_RUN is not aligned
++    core_reset(8);
++    align_after_reset(1'b0, "after a core reset alone with PROFILE 1");
++
 +    // alignment, run starts and parallel path, three ways of issue
 +    for (int shape = 0; shape < 3; shape++)
 +      align_case("align_ops", shape);
@@ -356,13 +361,17 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
 +    // PROFILE written during decoding
 +    align_case("align_switch", 0);
 +
-+    // core reset in each cycle of a PROFILE write, for both values
++    // core reset in each cycle of a PROFILE write, for both values. The reset clears a write accepted before
++    // it, and a write held off by the reset is accepted after it and keeps its value.
 +    rst_n <= 1'b1;
 +    for (int offset = -4; offset <= 7; offset++) begin
 +      for (int bit_value = 0; bit_value < 2; bit_value++) begin
 +        value = 1'(bit_value);
 +        lite_write(ADDRESS_PROFILE, {31'h0, !value}, 4'hF);
 +        lite_align();
++        // an odd lead starts the reset between AXI4-Lite edges, one cycle before the write is offered
++        if (offset < 0 && offset % 2 != 0)
++          next_cycle();
 +        fork
 +          begin
 +            if (offset < 0)
@@ -375,13 +384,19 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
 +            core_reset(8);
 +          end
 +        join
-+        align_after_reset(value, $sformatf("PROFILE %0d written with a core reset at offset %0d", value, offset));
++        kept = write_accept_cycle > core_release_cycle;
++        $display("ALIGN core reset sampled low up to cycle %0d, PROFILE write of %0d accepted at cycle %0d", core_release_cycle,
++                 value, write_accept_cycle);
++        align_after_reset(value & kept, $sformatf("PROFILE %0d written with a core reset at offset %0d, %s", value, offset,
++                                                  kept ? "accepted after it" : "accepted before it"));
 +      end
 +    end
 +
-+    // AXI4-Lite reset in each cycle of a write of 1, which survives only when accepted after the reset
++    // AXI4-Lite reset in each cycle of a write of 1, which survives only when accepted after the reset. The
++    // core reset that prepares the lanes comes first, since it would clear PROFILE as well.
 +    for (int offset = -4; offset <= 7; offset++) begin
-+      lite_write(ADDRESS_PROFILE, 32'h0, 4'hF);
++      core_reset(8);
++      repeat (8) next_cycle();
 +      lite_align();
 +      fork
 +        begin
@@ -403,13 +418,11 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
 +      value = write_accept_cycle >= reset_high;
 +      $display("ALIGN AXI4-Lite reset sampled low from cycle %0d to %0d, PROFILE write of 1 accepted at cycle %0d",
 +               reset_low, reset_high - 2, write_accept_cycle);
-+      expect_register(ADDRESS_PROFILE, {31'h0, value}, $sformatf("after an AXI4-Lite reset at offset %0d", offset));
-+      core_reset(8);
-+      repeat (8) next_cycle();
 +      align_after_reset(value, $sformatf("after an AXI4-Lite reset at offset %0d of a PROFILE write", offset));
 +    end
 +
-+    // core reset while an aligned run loads and decodes, behind a context-coded run
++    // core reset while an aligned run loads and decodes, behind a context-coded run: the run is dropped and
++    // the case afterwards decodes with PROFILE[0] clear
 +    load_case("align_reset_on");
 +    run_index = 0;
 +    while (run_index < op_count && op_words[run_index][63:60] != OP_BYP_RUN)
@@ -418,10 +431,10 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
 +      report_error("case align_reset_on holds no BYP_RUN behind another operation");
 +      finish_bench();
 +    end
-+    lite_write(ADDRESS_PROFILE, 32'h1, 4'hF);
 +    for (int offset = 0; offset <= 20; offset++) begin
 +      core_reset(8);
 +      repeat (8) next_cycle();
++      lite_write(ADDRESS_PROFILE, 32'h1, 4'hF);
 +      load_case("align_reset_on");
 +      op_limit = run_index - 1;
 +      start_engine(1'b0);
@@ -438,12 +451,13 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
 +      repeat (7) next_cycle();
 +      rst_n <= 1'b1;
 +      op_limit = MAX_OPS;
-+      align_after_reset(1'b1, $sformatf("after a core reset %0d cycles into an aligned run", offset));
++      align_after_reset(1'b0, $sformatf("after a core reset %0d cycles into an aligned run", offset));
 +    end
 +
 +    // AXI4-Lite reset after an aligned run has loaded: the run stays aligned, later ones are not
 +    core_reset(8);
 +    repeat (8) next_cycle();
++    lite_write(ADDRESS_PROFILE, 32'h1, 4'hF);
 +    load_case("align_reset_on");
 +    op_limit = run_index;
 +    start_engine(1'b0);
@@ -465,7 +479,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
    // MAIN
    initial begin : main
      string test_name;
-@@ -1802,6 +2162,8 @@
+@@ -1815,6 +2189,8 @@
        test_name = "ops";
      if (!$value$plusargs("case=%s", case_name))
        case_name = "";
@@ -474,7 +488,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("gaps=%d", gaps_pct))
-@@ -1812,7 +2174,7 @@
+@@ -1825,7 +2201,7 @@
      issue_random = xorshift(stream_random ^ 32'h5A5A_0F0F);
      result_random = xorshift(issue_random ^ 32'h3C3C_F0F0);
      response_random = xorshift(result_random ^ 32'h0123_4567);
@@ -483,7 +497,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
  
      if (test_name == "reset_core" && gaps_pct == 0)
        gaps_pct = 30;
-@@ -1849,6 +2211,8 @@
+@@ -1862,6 +2238,8 @@
        run_reset_min(seed);
      end else if (test_name == "regs") begin
        run_registers();

@@ -1,6 +1,6 @@
 diff -ruN orig/tests/cases/README.rst edit/tests/cases/README.rst
---- orig/tests/cases/README.rst	2026-12-23 07:24:06.547071036 +0000
-+++ edit/tests/cases/README.rst	2026-12-23 07:36:17.188670552 +0000
+--- orig/tests/cases/README.rst	2026-12-23 15:29:08.446229071 +0000
++++ edit/tests/cases/README.rst	2026-12-23 15:29:08.470831762 +0000
 @@ -6,3 +6,8 @@
  model or a case changes, and must not be edited by hand. ``python3 -m model.selftest
  tests/cases`` checks the model's encoder against its decoder and reports any file that
@@ -12,7 +12,7 @@ diff -ruN orig/tests/cases/README.rst edit/tests/cases/README.rst
 +tests/cases`` checks them with the revision's model.
 diff -ruN orig/tests/cases/align_ops/meta.hex edit/tests/cases/align_ops/meta.hex
 --- orig/tests/cases/align_ops/meta.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_ops/meta.hex	2026-12-23 07:29:38.409816745 +0000
++++ edit/tests/cases/align_ops/meta.hex	2026-12-23 15:54:16.990177678 +0000
 @@ -0,0 +1,7 @@
 +00000042
 +000000d8
@@ -23,7 +23,7 @@ diff -ruN orig/tests/cases/align_ops/meta.hex edit/tests/cases/align_ops/meta.he
 +00000000
 diff -ruN orig/tests/cases/align_ops/ops.hex edit/tests/cases/align_ops/ops.hex
 --- orig/tests/cases/align_ops/ops.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_ops/ops.hex	2026-12-23 07:29:38.410021368 +0000
++++ edit/tests/cases/align_ops/ops.hex	2026-12-23 15:54:16.991039411 +0000
 @@ -0,0 +1,216 @@
 +82f000440000002e
 +81000044000b6c3e
@@ -243,12 +243,12 @@ diff -ruN orig/tests/cases/align_ops/ops.hex edit/tests/cases/align_ops/ops.hex
 +b3f00000000027c4
 diff -ruN orig/tests/cases/align_ops/responses.hex edit/tests/cases/align_ops/responses.hex
 --- orig/tests/cases/align_ops/responses.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_ops/responses.hex	2026-12-23 07:29:38.410182098 +0000
++++ edit/tests/cases/align_ops/responses.hex	2026-12-23 15:54:16.991815824 +0000
 @@ -0,0 +1 @@
 +000027c4
 diff -ruN orig/tests/cases/align_ops/results.hex edit/tests/cases/align_ops/results.hex
 --- orig/tests/cases/align_ops/results.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_ops/results.hex	2026-12-23 07:29:38.410133578 +0000
++++ edit/tests/cases/align_ops/results.hex	2026-12-23 15:54:16.991482320 +0000
 @@ -0,0 +1,168 @@
 +0000000001f101ee0150006c002201f5
 +00000000000200020007000000040001
@@ -420,7 +420,7 @@ diff -ruN orig/tests/cases/align_ops/results.hex edit/tests/cases/align_ops/resu
 +0000000002df1d123c4412983ea73a93
 diff -ruN orig/tests/cases/align_ops/stream.hex edit/tests/cases/align_ops/stream.hex
 --- orig/tests/cases/align_ops/stream.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_ops/stream.hex	2026-12-23 07:29:38.409890893 +0000
++++ edit/tests/cases/align_ops/stream.hex	2026-12-23 15:54:16.990547590 +0000
 @@ -0,0 +1,66 @@
 +0798b11e715e6b321f878081e884f8e0d
 +19b06af7d975dd0489e85c93b603434d4
@@ -490,18 +490,18 @@ diff -ruN orig/tests/cases/align_ops/stream.hex edit/tests/cases/align_ops/strea
 +d1eaa5f206b4df0c748622bf18dcb6592
 diff -ruN orig/tests/cases/align_ops/switch.hex edit/tests/cases/align_ops/switch.hex
 --- orig/tests/cases/align_ops/switch.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_ops/switch.hex	2026-12-23 07:29:38.409771640 +0000
++++ edit/tests/cases/align_ops/switch.hex	2026-12-23 15:54:16.989796544 +0000
 @@ -0,0 +1 @@
 +0
 diff -ruN orig/tests/cases/align_ops/writes.hex edit/tests/cases/align_ops/writes.hex
 --- orig/tests/cases/align_ops/writes.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_ops/writes.hex	2026-12-23 07:29:38.409717228 +0000
++++ edit/tests/cases/align_ops/writes.hex	2026-12-23 15:54:16.989248779 +0000
 @@ -0,0 +1,2 @@
 +0044ffff0000000001
 +00cbffff0000000000
 diff -ruN orig/tests/cases/align_reset_off/meta.hex edit/tests/cases/align_reset_off/meta.hex
 --- orig/tests/cases/align_reset_off/meta.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_off/meta.hex	2026-12-23 07:29:38.525103978 +0000
++++ edit/tests/cases/align_reset_off/meta.hex	2026-12-23 15:54:17.208606460 +0000
 @@ -0,0 +1,7 @@
 +00000006
 +00000016
@@ -512,66 +512,66 @@ diff -ruN orig/tests/cases/align_reset_off/meta.hex edit/tests/cases/align_reset
 +00000000
 diff -ruN orig/tests/cases/align_reset_off/ops.hex edit/tests/cases/align_reset_off/ops.hex
 --- orig/tests/cases/align_reset_off/ops.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_off/ops.hex	2026-12-23 07:29:38.525186161 +0000
++++ edit/tests/cases/align_reset_off/ops.hex	2026-12-23 15:54:17.209383815 +0000
 @@ -0,0 +1,22 @@
-+83f0007900000046
-+83f0004200000062
-+83f000bd00000001
-+83f000f200000037
-+83f0002100000001
-+83f000060000007e
-+83f000f00000004c
-+83f0008400000019
-+63f0000000007900
-+63f0000000004201
-+63f000000000bd02
-+63f000000000f203
-+63f0000000002104
-+63f0000000000605
-+63f000000000f006
-+63f0000000008407
++83f0003900000012
++83f0007100000060
++83f000910000004b
++83f0009d00000024
++83f000cc00000020
++83f000320000007e
++83f0005500000040
++83f000ac00000000
++63f0000000003900
++63f0000000007101
++63f0000000009102
++63f0000000009d03
++63f000000000cc04
++63f0000000003205
++63f0000000005506
++63f000000000ac07
 +a3f0000000000000
 +13f0000000000095
 +23f000000000000f
 +13f0000000000052
 +23f0000000000084
-+b3f0000000006f6b
++b3f0000000002865
 diff -ruN orig/tests/cases/align_reset_off/responses.hex edit/tests/cases/align_reset_off/responses.hex
 --- orig/tests/cases/align_reset_off/responses.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_off/responses.hex	2026-12-23 07:29:38.525260030 +0000
++++ edit/tests/cases/align_reset_off/responses.hex	2026-12-23 15:54:17.210051815 +0000
 @@ -0,0 +1 @@
-+00006f6b
++00002865
 diff -ruN orig/tests/cases/align_reset_off/results.hex edit/tests/cases/align_reset_off/results.hex
 --- orig/tests/cases/align_reset_off/results.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_off/results.hex	2026-12-23 07:29:38.525224553 +0000
++++ edit/tests/cases/align_reset_off/results.hex	2026-12-23 15:54:17.209725915 +0000
 @@ -0,0 +1,4 @@
-+000000000023002e0023001700220007
-+00000000421bfa506ffc4d14efba3cd5
-+00000000000100070007000400030007
-+0000000000150005000a000700080019
++000000000023003700120021002b0021
++000000007cef2f5c2735a7197df94a22
++00000000000300070007000700050007
++000000000015000b0015001000190009
 diff -ruN orig/tests/cases/align_reset_off/stream.hex edit/tests/cases/align_reset_off/stream.hex
 --- orig/tests/cases/align_reset_off/stream.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_off/stream.hex	2026-12-23 07:29:38.525143251 +0000
++++ edit/tests/cases/align_reset_off/stream.hex	2026-12-23 15:54:17.209006819 +0000
 @@ -0,0 +1,6 @@
-+8e62f48a6e77ab4b25a678d5142cdf0f0
-+9154c121a880ec999b9d8a456b7af9b3a
-+aee6efbf203e170554066fd0f61a090fa
-+b04ce62d50b3c76390bff3c70975f1513
-+c39c24ccfae5a04dba8dfebafc388f478
-+d3c36562b967e7714a98cd56c7905440b
++835d6b5e95891738fe90fe57468556edc
++9ea3cc8b0d6c0dda2bb7b5e8996266ce4
++af38174e9ca0c23e9653a69c7e46fa8dc
++b2550a09550bac28b0c243ee0b5dc46f0
++c11f91c1f90967134669ffeff63af3f8b
++d7d3b97443dd307e84ed96c97c56b46b3
 diff -ruN orig/tests/cases/align_reset_off/switch.hex edit/tests/cases/align_reset_off/switch.hex
 --- orig/tests/cases/align_reset_off/switch.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_off/switch.hex	2026-12-23 07:29:38.525063783 +0000
++++ edit/tests/cases/align_reset_off/switch.hex	2026-12-23 15:54:17.208136239 +0000
 @@ -0,0 +1 @@
 +0
 diff -ruN orig/tests/cases/align_reset_off/writes.hex edit/tests/cases/align_reset_off/writes.hex
 --- orig/tests/cases/align_reset_off/writes.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_off/writes.hex	2026-12-23 07:29:38.525015923 +0000
++++ edit/tests/cases/align_reset_off/writes.hex	2026-12-23 15:54:17.207650280 +0000
 @@ -0,0 +1 @@
 +0000ffff0000000000
 diff -ruN orig/tests/cases/align_reset_on/meta.hex edit/tests/cases/align_reset_on/meta.hex
 --- orig/tests/cases/align_reset_on/meta.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_on/meta.hex	2026-12-23 07:29:38.523712603 +0000
++++ edit/tests/cases/align_reset_on/meta.hex	2026-12-23 15:54:17.200635560 +0000
 @@ -0,0 +1,7 @@
 +00000006
 +00000016
@@ -582,7 +582,7 @@ diff -ruN orig/tests/cases/align_reset_on/meta.hex edit/tests/cases/align_reset_
 +00000000
 diff -ruN orig/tests/cases/align_reset_on/ops.hex edit/tests/cases/align_reset_on/ops.hex
 --- orig/tests/cases/align_reset_on/ops.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_on/ops.hex	2026-12-23 07:29:38.523810196 +0000
++++ edit/tests/cases/align_reset_on/ops.hex	2026-12-23 15:54:17.201210135 +0000
 @@ -0,0 +1,22 @@
 +83f0003900000012
 +83f0007100000060
@@ -608,12 +608,12 @@ diff -ruN orig/tests/cases/align_reset_on/ops.hex edit/tests/cases/align_reset_o
 +b3f0000000002865
 diff -ruN orig/tests/cases/align_reset_on/responses.hex edit/tests/cases/align_reset_on/responses.hex
 --- orig/tests/cases/align_reset_on/responses.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_on/responses.hex	2026-12-23 07:29:38.523881730 +0000
++++ edit/tests/cases/align_reset_on/responses.hex	2026-12-23 15:54:17.201737793 +0000
 @@ -0,0 +1 @@
 +00002865
 diff -ruN orig/tests/cases/align_reset_on/results.hex edit/tests/cases/align_reset_on/results.hex
 --- orig/tests/cases/align_reset_on/results.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_on/results.hex	2026-12-23 07:29:38.523846664 +0000
++++ edit/tests/cases/align_reset_on/results.hex	2026-12-23 15:54:17.201470934 +0000
 @@ -0,0 +1,4 @@
 +000000000023003700120021002b0021
 +000000007cef2f5c2735a7197df94a22
@@ -621,7 +621,7 @@ diff -ruN orig/tests/cases/align_reset_on/results.hex edit/tests/cases/align_res
 +000000000015000b0015001000190009
 diff -ruN orig/tests/cases/align_reset_on/stream.hex edit/tests/cases/align_reset_on/stream.hex
 --- orig/tests/cases/align_reset_on/stream.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_on/stream.hex	2026-12-23 07:29:38.523765923 +0000
++++ edit/tests/cases/align_reset_on/stream.hex	2026-12-23 15:54:17.200927897 +0000
 @@ -0,0 +1,6 @@
 +835d6b5e95891738ff487726a201165dc
 +9ea3cc8b0d6c0dda2bb7bdecdf1f3fbe3
@@ -631,17 +631,17 @@ diff -ruN orig/tests/cases/align_reset_on/stream.hex edit/tests/cases/align_rese
 +d7d3b97443dd307e84ed96c0fd9ffceac
 diff -ruN orig/tests/cases/align_reset_on/switch.hex edit/tests/cases/align_reset_on/switch.hex
 --- orig/tests/cases/align_reset_on/switch.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_on/switch.hex	2026-12-23 07:29:38.523668611 +0000
++++ edit/tests/cases/align_reset_on/switch.hex	2026-12-23 15:54:17.200352029 +0000
 @@ -0,0 +1 @@
 +0
 diff -ruN orig/tests/cases/align_reset_on/writes.hex edit/tests/cases/align_reset_on/writes.hex
 --- orig/tests/cases/align_reset_on/writes.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_reset_on/writes.hex	2026-12-23 07:29:38.523622665 +0000
++++ edit/tests/cases/align_reset_on/writes.hex	2026-12-23 15:54:17.199990633 +0000
 @@ -0,0 +1 @@
 +0000ffff0000000001
 diff -ruN orig/tests/cases/align_switch/meta.hex edit/tests/cases/align_switch/meta.hex
 --- orig/tests/cases/align_switch/meta.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_switch/meta.hex	2026-12-23 07:34:13.084277026 +0000
++++ edit/tests/cases/align_switch/meta.hex	2026-12-23 15:54:17.191940585 +0000
 @@ -0,0 +1,7 @@
 +0000002c
 +000000cd
@@ -652,7 +652,7 @@ diff -ruN orig/tests/cases/align_switch/meta.hex edit/tests/cases/align_switch/m
 +00000026
 diff -ruN orig/tests/cases/align_switch/ops.hex edit/tests/cases/align_switch/ops.hex
 --- orig/tests/cases/align_switch/ops.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_switch/ops.hex	2026-12-23 07:34:13.085011511 +0000
++++ edit/tests/cases/align_switch/ops.hex	2026-12-23 15:54:17.192737817 +0000
 @@ -0,0 +1,205 @@
 +82f0001c0000007e
 +8100001c0b0e0c49
@@ -861,7 +861,7 @@ diff -ruN orig/tests/cases/align_switch/ops.hex edit/tests/cases/align_switch/op
 +b3f0000000001a4f
 diff -ruN orig/tests/cases/align_switch/responses.hex edit/tests/cases/align_switch/responses.hex
 --- orig/tests/cases/align_switch/responses.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_switch/responses.hex	2026-12-23 07:34:13.085691354 +0000
++++ edit/tests/cases/align_switch/responses.hex	2026-12-23 15:54:17.193462283 +0000
 @@ -0,0 +1,6 @@
 +00003fdf
 +0000d562
@@ -871,7 +871,7 @@ diff -ruN orig/tests/cases/align_switch/responses.hex edit/tests/cases/align_swi
 +00001a4f
 diff -ruN orig/tests/cases/align_switch/results.hex edit/tests/cases/align_switch/results.hex
 --- orig/tests/cases/align_switch/results.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_switch/results.hex	2026-12-23 07:34:13.085406260 +0000
++++ edit/tests/cases/align_switch/results.hex	2026-12-23 15:54:17.193145570 +0000
 @@ -0,0 +1,143 @@
 +00000000000000000000000000000007
 +0000000000000000000000000000f45e
@@ -1018,7 +1018,7 @@ diff -ruN orig/tests/cases/align_switch/results.hex edit/tests/cases/align_switc
 +0000000004d400000000000000000000
 diff -ruN orig/tests/cases/align_switch/stream.hex edit/tests/cases/align_switch/stream.hex
 --- orig/tests/cases/align_switch/stream.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_switch/stream.hex	2026-12-23 07:34:13.084590493 +0000
++++ edit/tests/cases/align_switch/stream.hex	2026-12-23 15:54:17.192297603 +0000
 @@ -0,0 +1,44 @@
 +8bb7fbbba93562beb18c06905a6c1affe
 +95e990c0becee4dcbdabd70fdcbb89ffe
@@ -1066,7 +1066,7 @@ diff -ruN orig/tests/cases/align_switch/stream.hex edit/tests/cases/align_switch
 +bb1774e1ecc483a4df0f25b86bebf22b1
 diff -ruN orig/tests/cases/align_switch/switch.hex edit/tests/cases/align_switch/switch.hex
 --- orig/tests/cases/align_switch/switch.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_switch/switch.hex	2026-12-23 07:34:13.083789243 +0000
++++ edit/tests/cases/align_switch/switch.hex	2026-12-23 15:54:17.191531569 +0000
 @@ -0,0 +1,228 @@
 +00000000000000000044000040000000
 +000000000000000000000000000000e0
@@ -1298,7 +1298,7 @@ diff -ruN orig/tests/cases/align_switch/switch.hex edit/tests/cases/align_switch
 +00000000000000760000000000000000
 diff -ruN orig/tests/cases/align_switch/writes.hex edit/tests/cases/align_switch/writes.hex
 --- orig/tests/cases/align_switch/writes.hex	1970-01-01 00:00:00.000000000 +0000
-+++ edit/tests/cases/align_switch/writes.hex	2026-12-23 07:34:13.083038047 +0000
++++ edit/tests/cases/align_switch/writes.hex	2026-12-23 15:54:17.190910176 +0000
 @@ -0,0 +1,16 @@
 +002500250000000001
 +002a002a0000000000
