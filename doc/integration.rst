@@ -44,9 +44,9 @@ What the top sees of each change:
 
 - eco1 makes ``PROFILE[0]`` (address 0x008) a read-write bit and gives
   ``BYP_RUN`` bit 7 (``NOALIGN``). With the bit set, every unmarked bypass run
-  starts with the range forced to 256. ``PROFILE`` keeps its value through
-  ``rst_n`` and is cleared by ``lite_rst_n``. Latency and bin rate are those of
-  the base. The new register adds a path from ``lite_clk`` into every lane.
+  starts with the range forced to 256. Either reset clears ``PROFILE``, so
+  software writes it again after a core reset. Latency and bin rate are those
+  of the base. The new register adds a path from ``lite_clk`` into every lane.
 - eco2 changes only the stream bank arbitration. A DMA write that has lost
   four cycles in a row to refills of its bank wins the fifth, so with
   ``str_tvalid`` held high and the ring of every head word open, accepted beats
@@ -189,9 +189,42 @@ registers by the mean at each corner.
 The figures were measured by the project's skew check on the extracted base
 layout over 9,237 registers (9,185 of ``clk`` and 52 of ``lite_clk``), with
 the constraints' driving cell (``BUFx4_ASAP7_75t_R``) on ``clk``.
-TT was not measured, because the check covers the SS and FF corners only. The
-ECO revisions keep the base clock tree and add a few sinks to existing leaves,
-and their insertion delay has not been measured separately.
+The sign-off command reports the mean arrival of each clock's registers at
+every corner, TT included. Its figures from the release run agree with the
+skew check's to within 0.1 ps, and the ECO revisions, which keep the base tree
+and add a few sinks to existing leaves, move them by less than 1 ps.
+
+.. list-table:: Mean register clock arrival after the ``clk`` pin, sign-off (ps)
+   :header-rows: 1
+
+   * - Revision
+     - ``clk`` SS
+     - ``clk`` TT
+     - ``clk`` FF
+     - ``lite_clk`` SS
+     - ``lite_clk`` TT
+     - ``lite_clk`` FF
+   * - base
+     - 281.7
+     - 209.4
+     - 170.2
+     - 298.3
+     - 220.4
+     - 177.2
+   * - eco1
+     - 282.2
+     - 209.8
+     - 170.6
+     - 299.3
+     - 221.0
+     - 177.7
+   * - eco2
+     - 282.1
+     - 209.7
+     - 170.5
+     - 298.5
+     - 220.5
+     - 177.3
 
 Port timing windows
 -------------------
@@ -298,8 +331,9 @@ length. They may be released in either order.
      - Keeps
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - issue unit, lanes, rings, stream banks, packer, counters
-     - configuration registers (``PROFILE`` in eco1 too), context bank contents
+     - issue unit, lanes, rings, stream banks, packer, counters, and eco1's
+       ``PROFILE``
+     - configuration registers except eco1's ``PROFILE``, context bank contents
    * - ``lite_rst_n``
      - 4 AXI4-Lite cycles
      - AXI4-Lite handshakes, configuration registers
@@ -441,8 +475,9 @@ up to the bumps.
      - context bank of lane 5
 
 The block's figures come from the sign-off's static analysis of the base
-layout on the power of the sustained workload (44.9 mW at SS). The ECO
-revisions' own figures are not given here.
+layout on the power of the sustained workload (44.9 mW at SS). eco2 gives the
+same drop on both rails (2.82% and 1.95%), and so does eco1
+(2.82% and 1.95%), from the same analysis of each revision's layout.
 
 Scan chains
 -----------
@@ -552,5 +587,6 @@ Known limits
   across it.
 - In the layout each ``scan_out`` is driven from its chain's last flop and
   has no defined value in functional mode.
-- Every view is written from the database as it stands. The block is not
-  signed off yet, and the open items are listed in the README.
+- The views of release 1.0 come from the databases of its release run
+  (``runs/release.rst``). Its sign-off verdicts and any open item are listed
+  in the README.

@@ -22,53 +22,55 @@ the hand-off views in `doc/integration.rst`. Runs and their records are in
 
 ## Status
 
-Base: every check passes. `make signoff` ran from an empty `build/` in a
-clean checkout (flow stages at commit a1d74ae, sign-off at a7e0361, no stage
-redone in between, run record `runs/clean-rebuild.rst`). Every check of the
-sign-off command passed or had nothing to judge, and every own script passed.
-Its verdict was SIGNOFF FAIL only because the two FF slew rows of
-`signoff/pending` no longer failed. With the rows removed, a rerun of the
-electrical and lock checks at commit 10d2414 on the same database passed both
-(SIGNOFF PARTIAL, since only those ran). A whole run that prints SIGNOFF PASS
-has not been made since.
+Release 1.0 was built from commits 17ff4e4 (base stages) and d7b9313 (ECOs) in a clean worktree with an empty
+`build/`. The base, eco1 and eco2 were rebuilt to GDS, signed off with
+`--record`, given their views and run once more under the release bars
+(`signoff run ... --release`). Every figure below comes from that run, and its
+record is `runs/release.rst`.
 
-ECOs: both revisions were built on the rebuilt base (`make eco2 eco1`) and
-signed off by `make eco1-signoff eco2-signoff` at commit 7f047d9. eco2 gives
-SIGNOFF PASS (33 instances added, none moved; frozen, equiv and rtl pass).
-eco1 gives SIGNOFF FAIL on gate simulation alone: `reset_min` fails on its
-resynthesized and final netlists from random start states (pending row); all
-its other checks pass (144 instances, frozen, equiv, rtl). Both revisions'
-skew, SLVT, outline, idle power and scan shift scripts pass; one revision's
-netlist four-state check passes for eco2 and fails `reset_min` for eco1, the same fault. Views of
-the revisions and the release run were not made, so release 1.0 is not
-declared.
+- base: SIGNOFF PASS under the release bars, and every own script passes.
+- eco2: SIGNOFF PASS under the release bars (33 instances added, none
+  moved), and every own script
+  passes, the bound on the longest refill wait included.
+- eco1: every check of the sign-off command and every own script passes (149
+  instances added, none moved). Its recorded run and its release run both
+  printed SIGNOFF FAIL only because the pending row of gate simulation, which
+  the reset fix (design review E8) closed, no longer failed. The row is
+  removed in the commit after the run. The release bars were not run on eco1
+  again, so release 1.0 is declared for the base and eco2, and eco1 stays open
+  until a release run prints SIGNOFF PASS.
 
 ## Targets and measured results
 
-Base figures are from `make signoff` on the rebuilt final database (sign-off
-command and own scripts, `runs/signoff.csv`). The SRAMs have typical-only
-timing views, derated by 10%, so every figure that rests on them is an
-estimate.
+Figures are from the release run (`runs/release.rst`, `runs/signoff.csv`). The
+SRAMs have typical-only timing views, derated by 10%, so every figure that
+rests on them is an estimate. Setup is the worst functional path and hold the
+worst of both modes.
 
-| Target | Specification | Measured (base) | Run, commit |
-|---|---|---|---|
-| Core clock | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | setup slack +19.4 ps SS, +140.2 ps TT, +196.6 ps FF (func) | sign-off, a1d74ae/a7e0361 |
-| Hold | 8 ps uncertainty, SS and FF | +21.2 ps SS, +14.5 ps TT, +8.5 ps FF (func and shift) | sign-off, a1d74ae/a7e0361 |
-| Skew | within 80 ps | 70.1 ps SS, 70.9 ps FF over the 9,237 registers of both clocks; SRAM pins -23.1 to +27.5 ps of the register mean (window 50 ps); sign-off's clock_skew_ns 70.9 ps | make signoff, same |
-| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks and exceptions checks pass; port skew 50.4 ps | sign-off, same |
-| Outline | 1.6 to 1, 46% start, fixed at freeze | 226.8 x 141.75 um, 32,149 um2 (goal passes); 48.0% routed | make signoff, same |
-| Layers | signals M2 to M7, power M8 and M9 | routing check passes; M9 straps and pins end at the die, GDS and LEF checked by `make views` | sign-off, same |
-| Static IR drop | within 3% per rail | 2.82% (17.7 mV) on VSS, 1.95% on VDD at the bumps of a 43.2 um checkerboard, 44.9 mW | sign-off, same |
-| SLVT share | at most 32% | 5.5% of 89,016 cells | make signoff, same |
-| Idle power | within 15% of workload | 9.9% at SS, extracted (1.77 mW idle) on the sustained workload | make signoff, same |
-| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles (sustained workload, `runs/workload.rst`) | sign-off, same |
-| Size | about 50,000 cells, LANES 6 to 8 | LANES = 6: 88,854 synthesized, 89,016 placed | sign-off, same |
-| Slew, capacitance, fanout | Liberty limits at SS, TT, FF | every item passes; the two stale pending rows failed the verdict | sign-off, same |
-| DRC and LVS | no class beyond a stock block's | DRC 0 beyond stock in the 69 of 345 windows sampled; LVS passes | sign-off, same |
-| Bench coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 30/30, 20/20 (seed 7 draw 28/30, `runs/mutants-seed.rst`) | sign-off, same |
-| Scan | sixteen chains | 16 of 16 chains shift in the final netlist | make signoff, same |
-| Four-state reset | no unknown control output | RTL and final netlist pass | make signoff, same |
-| eco1, eco2 | every base target, at most 400 instances | eco2 SIGNOFF PASS (33 instances); eco1 all but gatesim (144 instances) | make eco1-signoff eco2-signoff, 7f047d9 |
+| Target | Specification | Base | eco1 | eco2 |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, release bars | PASS (release) | all pass; verdict FAIL on the stale pending row | PASS (release) |
+| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps |
+| Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps |
+| Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps |
+| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | pass | pass |
+| Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 | same (frozen) | same (frozen) |
+| Static IR drop | within 3% per rail | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD |
+| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | pass | every item passes |
+| DRC, LVS | no class beyond a stock block's | pass (69 of 345 windows) | pass | pass |
+| SLVT share | at most 32% | 5.5% | 5.5% | 5.5% |
+| Idle power | within 15% of workload | 9.9% at SS | 9.9% at SS | 9.9% at SS |
+| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% | 86.8% |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 |
+| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 |
+| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass |
+| ECO instances | at most 400 | | 149 (none moved) | 33 |
+| Longest refill wait | 2 cycles (eco2) | | | 2 cycles (workload and write priority test) |
+| Cells | about 50,000 planned | 88,854 synthesized, 89,016 placed | 87,808 synthesized, 89,165 placed | 88,534 synthesized |
+
+Views of each revision are written by `make views` (GDS, LEF, Liberty for SS,
+TT and FF, both netlists, SPEF per corner, SDC per mode, pin order). The pin
+order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
 
 ## Known weaknesses
 
@@ -90,6 +92,11 @@ estimate.
   halves back-to-back RAW and bypass runs to one lane.
 - eco1's per-run exemption (`NOALIGN`) awaits the customer's profile
   commitment.
+- eco1's `PROFILE` is cleared by a core reset as well as by the AXI4-Lite
+  reset, so software writes it again after either (design review E8).
+- Two make invocations started at the same moment over one `build/` race on
+  the stage stamps (`runs/release.rst`); start them apart or use one `make -j`.
+- DRC is sampled by the sign-off command on 69 of the die's 345 windows.
 - The floorplan check traces chains only on the placed database.
 
 ## Use
@@ -106,9 +113,10 @@ Python 3.11. `make images` also needs Debian's `xvfb` and ImageMagick.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | flow stages, each saving its database under `build/flow/` |
 | `make closure` | threshold swap, slew and hold repair after routing, one corner a session |
 | `make final` | fill, final report and GDS from the closed database |
-| `make signoff` | the whole sign-off command (figures into `runs/signoff.csv`) and every own check, after `make final` |
+| `make signoff` | the whole sign-off command on the base and both revisions (figures into `runs/signoff.csv`) and every own check, after `make final`, `make eco1` and `make eco2` |
 | `make skew`, `vt`, `outline`, `lanes`, `idle-power`, `scan-sim`, `xcheck-netlist`, `eco2-refill-wait` | own checks of targets that sign-off does not measure |
-| `make views` | hand-off views under `build/views/` and of each revision |
+| `make views` | hand-off views under `build/views/` and of each revision, and the pin comparison |
+| `make release` | the release bars (`signoff run --release`) on the base and both revisions, after `make signoff` |
 | `make eco1`, `make eco2` | the ECO stage of a revision on the base database |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make selftest` | the reference model's encoder round trip and vector check |
