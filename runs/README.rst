@@ -197,8 +197,18 @@ specification's uncertainty. Records of the runs are beside this file.
      - 0 beyond stock
      - 11,303
      - clean-rebuild.rst, clock-skew.rst, scan-enable.rst, top-paths.rst
-   * - release 1.0, base rebuilt from an empty build, eco2 and eco1 on it
+   * - first release run, base rebuilt from an empty build, eco2 and eco1 on it (eco1 failed on a stale pending row)
      - 17ff4e4 (base), d7b9313 (ECOs)
+     - final databases, sign-off with release bars
+     - +19.4 (eco2 +19.2, eco1 +20.1)
+     - 0
+     - +8.5 (eco2 +8.2, eco1 +8.2) (FF)
+     - 0
+     - 0 beyond stock
+     - 11,303 (eco2 11,308, eco1 11,316)
+     - release.rst
+   * - release 1.0 rebuilt on a new machine, all three from an empty build
+     - 9c21a20
      - final databases, sign-off with release bars
      - +19.4 (eco2 +19.2, eco1 +20.1)
      - 0

@@ -1,6 +1,164 @@
 Release 1.0 run
 ===============
 
+The release was rebuilt at commit 9c21a20 on a new machine, in a fresh
+checkout with an empty ``build/`` and the specification's locked limits beside
+it, at 8 flow threads for the base and 4 for each ECO session. Every database
+of the three revisions, every sign-off run and every release run below comes
+from that commit; nothing was carried over from an earlier build.
+
+Each step was started as its own make target (``make final``,
+``make signoff ECO_VIEWS=`` for the base alone, ``make eco1``, ``make eco2``,
+``make eco1-signoff``, ``make eco2-signoff``, ``make release`` for one
+configuration at a time, ``make views`` and ``make views-compare``), so that
+sign-off runs could go on while an ECO routed. A single ``make signoff`` runs
+the same sign-off targets in one invocation; it was not run as one command.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Database
+     - ``make ...-signoff`` (with ``--record``)
+     - Own scripts
+     - Release bars (``--release``)
+   * - base
+     - ``final.odb`` sha256 f79289b3...0452; its recorded figures equal the
+       previous release run's in every digit
+     - SIGNOFF PASS, 28 passed (lock included)
+     - all pass
+     - SIGNOFF PASS, 29 passed (record and lock included), 21:32
+   * - eco1
+     - 149 instances added (137 in the edit session, 12 hold buffers), none
+       moved, 289 nets routed again; sha256 dc175301...8a01
+     - SIGNOFF PASS, 29 passed (lock included)
+     - all pass
+     - SIGNOFF PASS, 30 passed (record and lock included), 16:40
+   * - eco2
+     - 33 instances added (28 in the edit session, 5 hold buffers), none moved,
+       63 nets routed again; sha256 37acfc94...c9ac
+     - SIGNOFF PASS, 29 passed (lock included)
+     - all pass, refill wait 2 cycles
+     - SIGNOFF PASS, 30 passed (record and lock included), 16:41
+
+Lines from the release runs:
+
+::
+
+  SIGNOFF PASS jilin_bsp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS jilin_bsp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS jilin_bsp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own scripts printed (base, then eco1, then eco2):
+
+::
+
+  slow: 9237 registers of both clocks, mean 281.8 ps, skew 70.1 ps (limit 80)
+  fast: 9237 registers of both clocks, mean 170.2 ps, skew 70.9 ps (limit 80)
+  VT CHECK PASSED: SLVT 5.5% of 89016 cells, limit 32%
+  scan chains: 583 584 583 584 583 584 583 584 583 584 583 584 558 559 559 559, 9237 of 9237 scan flops
+  ratio idle to workload 9.9%, limit 15%, SS corner, extracted parasitics
+  16 passed, 0 failed                  (scan shift)
+  4 passed, 0 failed                   (netlist four-state check)
+
+  slow: 9238 registers of both clocks, mean 282.3 ps, skew 70.3 ps (limit 80)
+  fast: 9238 registers of both clocks, mean 170.6 ps, skew 70.8 ps (limit 80)
+  VT CHECK PASSED: SLVT 5.5% of 89165 cells, limit 32%
+  ratio idle to workload 9.9%, limit 15%, SS corner, extracted parasitics
+  16 passed, 0 failed                  (scan shift)
+  4 passed, 0 failed                   (netlist four-state check)
+
+  slow: 9243 registers of both clocks, mean 282.1 ps, skew 70.8 ps (limit 80)
+  fast: 9243 registers of both clocks, mean 170.5 ps, skew 71.2 ps (limit 80)
+  VT CHECK PASSED: SLVT 5.5% of 89049 cells, limit 32%
+  ratio idle to workload 9.9%, limit 15%, SS corner, extracted parasitics
+  16 passed, 0 failed                  (scan shift)
+  4 passed, 0 failed                   (netlist four-state check)
+  test=write_priority: longest refill wait 2 cycles, longest write wait 4 cycles, 980 refills, 262 waited writes
+  test=workload,case=workload: longest refill wait 2 cycles, longest write wait 4 cycles, 856 refills, 10 waited writes
+  REFILL WAIT PASS
+
+Views
+-----
+
+``make views`` wrote the base views (5:39) and ``make views-compare`` those of
+eco1 and eco2 and the pin comparison (11:07, beside eco2's release run). Each
+GDS bounding box and LEF outline equals the die (226.8 x 141.75 um), and:
+
+::
+
+  pins: build/views holds 549 rows of pin order and 509 LEF pins
+  pins: build/eco/eco1/views has the same pin order (549 rows) and LEF pins (509) as build/views
+  pins: build/eco/eco2/views has the same pin order (549 rows) and LEF pins (509) as build/views
+
+Time and memory
+---------------
+
+Wall time from the logs' dates and ``/usr/bin/time -v``; peak memory is that
+of the largest single process.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Peak memory
+   * - base, empty ``build/`` to ``final.odb`` and GDS
+     - 2:40:24
+     - about 30 GB (the closure's detailed route)
+   * - base sign-off with own scripts
+     - 16:57
+     - 9.9 GB
+   * - base views
+     - 5:39
+     - 1.6 GB
+   * - eco1 stage to ``final.odb`` and GDS
+     - 1:02:56
+     - 29.7 GB
+   * - eco2 stage to ``final.odb`` and GDS
+     - 1:35:36, part of it waiting on the route lock while eco1 routed
+     - 29.9 GB
+   * - eco1 sign-off with own scripts (beside eco2's route)
+     - 39:02
+     - 10.8 GB
+   * - eco2 sign-off with own scripts
+     - 33:28
+     - 11.3 GB
+   * - release bars, one configuration a run
+     - 21:32 base, 16:40 eco1, 16:41 eco2
+     - 9.9, 12.0 and 10.1 GB
+
+Failures on the way
+-------------------
+
+- The first release run of eco1 was killed by the kernel (exit 137) after 20
+  minutes, with its gate simulation passed, while eco2's recorded sign-off and
+  the base's release run went on beside it: three sign-off runs at once took
+  the machine's 47 GB. The process of that run had been given a raised
+  out-of-memory score while eco2 routed beside it, to spare the route. It was
+  run again once the base's release run had ended.
+- eco1's recorded sign-off ran beside eco2's detailed route, and free memory
+  fell to about 2 GB; nothing was killed. Two sign-off runs and a route, or
+  three sign-off runs, do not fit in the machine's memory.
+
+Not covered
+-----------
+
+- DRC ran the deck on 69 of the die's 345 windows in every sign-off run, as
+  the command samples them. The other windows were not checked.
+- The release was built as separate make targets, not as one ``make signoff``
+  invocation; the targets and their inputs are the same.
+
+First release run, commits 17ff4e4 and d7b9313
+-----------------------------------------------
+
+The first release run, on the machine of the earlier sessions, is kept as
+it was recorded. Its eco1 verdicts failed only on a stale pending row,
+which commit 9c21a20 removed.
+
 The release was built in a git worktree with an empty ``build/`` and the
 specification's locked limits beside it, at 8 flow threads for the base and 4
 for each ECO session. The base stages ran at commit 17ff4e4. The eco1 reset
@@ -15,7 +173,7 @@ sign-off and views could run while the ECOs routed. A single ``make signoff``
 runs the same targets in one invocation.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +232,7 @@ and those of eco2:
   REFILL WAIT PASS
 
 Time and memory
----------------
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +257,7 @@ Time and memory
      - about 28 GB
 
 Views
------
+~~~~~
 
 ``build/views``, ``build/eco/eco1/views`` and ``build/eco/eco2/views`` each
 hold the GDS, LEF, Liberty and SPEF of SS, TT and FF, both netlists, the SDC
@@ -116,7 +274,7 @@ The comparison was seen to fail on two bad inputs: a pin order row moved to
 another side, and one LEF pin rectangle moved by 0.1 um.
 
 Failures on the way
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 - ``make signoff`` and ``make eco2`` started within a second of each other
   both rewrote the stamp of synthesis, and one stopped with ``rm: cannot
@@ -127,7 +285,7 @@ Failures on the way
   machine has 47 GB and the route takes 28 GB. It was started again alone.
 
 Not covered
------------
+~~~~~~~~~~~
 
 - DRC ran the deck on 69 of the die's 345 windows in every sign-off run, as
   the command samples them. The other windows were not checked.

@@ -22,34 +22,32 @@ the hand-off views in `doc/integration.rst`. Runs and their records are in
 
 ## Status
 
-Release 1.0 was built from commits 17ff4e4 (base stages) and d7b9313 (ECOs) in a clean worktree with an empty
-`build/`. The base, eco1 and eco2 were rebuilt to GDS, signed off with
-`--record`, given their views and run once more under the release bars
-(`signoff run ... --release`). Every figure below comes from that run, and its
-record is `runs/release.rst`.
+Release 1.0 stands for the base, eco1 and eco2, all from commit 9c21a20. On a
+new machine, in a fresh checkout with an empty `build/`, the base and both
+revisions were rebuilt to GDS, signed off with `--record`, run once more under
+the release bars (`signoff run ... --release`) and given their views. Every
+figure below comes from that run, and its record is `runs/release.rst`.
 
 - base: SIGNOFF PASS under the release bars, and every own script passes.
+  Its figures equal those of the first release run (commit 17ff4e4) in every
+  digit.
+- eco1: SIGNOFF PASS under the release bars (149 instances added, none
+  moved), and every own script passes.
 - eco2: SIGNOFF PASS under the release bars (33 instances added, none
-  moved), and every own script
-  passes, the bound on the longest refill wait included.
-- eco1: every check of the sign-off command and every own script passes (149
-  instances added, none moved). Its recorded run and its release run both
-  printed SIGNOFF FAIL only because the pending row of gate simulation, which
-  the reset fix (design review E8) closed, no longer failed. The row is
-  removed in the commit after the run. The release bars were not run on eco1
-  again, so release 1.0 is declared for the base and eco2, and eco1 stays open
-  until a release run prints SIGNOFF PASS.
+  moved), and every own script passes, the bound on the longest refill wait
+  included.
 
 ## Targets and measured results
 
-Figures are from the release run (`runs/release.rst`, `runs/signoff.csv`). The
+Figures are from the release run at commit 9c21a20 (`runs/release.rst`,
+`runs/signoff.csv`). The
 SRAMs have typical-only timing views, derated by 10%, so every figure that
 rests on them is an estimate. Setup is the worst functional path and hold the
 worst of both modes.
 
 | Target | Specification | Base | eco1 | eco2 |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, release bars | PASS (release) | all pass; verdict FAIL on the stale pending row | PASS (release) |
+| Sign-off | SIGNOFF PASS, release bars | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) |
 | Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps |
 | Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps |
 | Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps |
@@ -97,6 +95,12 @@ order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
 - Two make invocations started at the same moment over one `build/` race on
   the stage stamps (`runs/release.rst`); start them apart or use one `make -j`.
 - DRC is sampled by the sign-off command on 69 of the die's 345 windows.
+- The release was rebuilt as separate make targets (`runs/release.rst`), not
+  as one `make signoff` invocation over the whole build; the targets and their
+  inputs are the same.
+- Memory: an ECO route takes about 30 GB and a sign-off run up to about
+  15 GB, so on a 47 GB machine a route fits beside one sign-off run only, and
+  three sign-off runs at once were killed (`runs/release.rst`).
 - The floorplan check traces chains only on the placed database.
 
 ## Use
