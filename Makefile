@@ -8,7 +8,8 @@ SIGNOFF_CONFIG = signoff/jilin_bsp.toml
 # DFFHQx4 is left out because it has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
+# ORFS runs serially (-j1): under make's job server its own rules race and stop at the floorplan.
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan place cts grt route closure final skew vt outline lanes images ci-flow ci floorplan-check clean-flow cases selftest xcheck
@@ -312,3 +313,4 @@ eco2-refill-wait:
 	scripts/refill_wait.sh
 
 include eco/eco.mk
+include bsp8/bsp8.mk

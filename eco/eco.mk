@@ -25,7 +25,7 @@ ECO_STAGE_INPUTS = eco/eco_stage.tcl flow/modes.tcl flow/range_margin.tcl constr
 eco_home = $(abspath $(ECO_WORK)/$(1)/flow)
 eco_results = $(call eco_home,$(1))/results/asap7/jilin_bsp/$(2)
 eco_logs = $(call eco_home,$(1))/logs/asap7/jilin_bsp/$(2)
-eco_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
+eco_orfs = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(call eco_home,$(1)) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ECO_THREADS)
 # The base keeps a setup margin on the lanes' range updates for the gate of eco1. The stage spends it,
 # so its sessions time those paths without it.
