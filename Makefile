@@ -251,9 +251,11 @@ release:
 	exit $$status
 
 # HAND-OFF VIEWS
-# Written from the final database under build/views. VIEWS_DB and VIEWS_GDS can name another run.
+# Written from the final database under build/views. VIEWS_DB and VIEWS_GDS can name another run,
+# and DESIGN_NAME another macro, whose name every view and file then takes.
 # VIEWS_PARASITICS=estimate lets the timing views come from a database without detailed routing,
 # as a dry run into another VIEWS_DIR, because estimated parasitics are no hand-off.
+DESIGN_NAME ?= jilin_bsp
 VIEWS_DB ?= $(FLOW_WORK)/final.odb
 VIEWS_GDS ?= $(FLOW_WORK)/final.gds
 VIEWS_DIR ?= build/views
@@ -281,16 +283,16 @@ views-directory:
 
 views-gds: views-directory
 	test -s $(VIEWS_GDS) || { echo "no GDS $(VIEWS_GDS)"; exit 1; }
-	rm -f $(VIEWS_DIR)/jilin_bsp.gds
+	rm -f $(VIEWS_DIR)/$(DESIGN_NAME).gds
 	$(call views_run,gds,klayout -b -r scripts/check_gds.py -rd gds=$(VIEWS_GDS) -rd die="$(VIEWS_DIE)")
-	cp $(VIEWS_GDS) $(VIEWS_DIR)/jilin_bsp.gds.part
-	mv $(VIEWS_DIR)/jilin_bsp.gds.part $(VIEWS_DIR)/jilin_bsp.gds
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN_NAME).gds.part
+	mv $(VIEWS_DIR)/$(DESIGN_NAME).gds.part $(VIEWS_DIR)/$(DESIGN_NAME).gds
 
 views-abstract: views-directory
 	$(call views_run,abstract,$(VIEWS_ENV) openroad -exit -no_init -threads 4 scripts/write_abstract.tcl)
 
 views-pins: views-directory
-	$(call views_run,pins,$(VIEWS_ENV) PIN_ORDER=$(VIEWS_DIR)/jilin_bsp_pins.csv openroad -exit -no_init scripts/pin_order.tcl)
+	$(call views_run,pins,$(VIEWS_ENV) PIN_ORDER=$(VIEWS_DIR)/$(DESIGN_NAME)_pins.csv openroad -exit -no_init scripts/pin_order.tcl)
 
 # One session a corner, each with only that corner's libraries loaded.
 $(VIEWS_TIMING): views-timing-%: views-directory
@@ -314,3 +316,4 @@ eco2-refill-wait:
 
 include eco/eco.mk
 include bsp8/bsp8.mk
+include bsp8/checks.mk

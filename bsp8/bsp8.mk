@@ -32,7 +32,7 @@ $(eval $(call bsp8_stamp,route,grt,$(ROUTE_INPUTS)))
 $(eval $(call bsp8_stamp,closure,route,$(CLOSURE_INPUTS)))
 $(eval $(call bsp8_stamp,final,closure,$(FINAL_INPUTS)))
 
-.PHONY: bsp8-source bsp8-synth bsp8-floorplan bsp8-place bsp8-cts bsp8-grt bsp8-route bsp8-closure bsp8-final
+.PHONY: cases8 selftest8 bsp8-source bsp8-synth bsp8-floorplan bsp8-place bsp8-cts bsp8-grt bsp8-route bsp8-closure bsp8-final
 
 bsp8-synth: $(BSP8_FLOW)/synth.v
 bsp8-floorplan: $(BSP8_FLOW)/floorplan.odb
@@ -104,3 +104,10 @@ $(BSP8_FLOW)/final.odb: $(BSP8_STAMPS)/final $(BSP8_FLOW)/closed.odb
 	$(BSP8_ORFS) FLOW_VARIANT=closed -o $(BSP8_CLOSED)/5_route.odb -o $(BSP8_CLOSED)/5_route.sdc finish
 	cp $(BSP8_CLOSED)/6_final.gds $(BSP8_FLOW)/final.gds
 	cp $(BSP8_CLOSED)/6_final.odb $@
+
+# EIGHT-LANE CASES
+cases8:
+	python3 -m model.cases --lanes 8 tests/cases8
+
+selftest8:
+	python3 -m model.selftest --lanes 8 tests/cases8

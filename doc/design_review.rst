@@ -6,7 +6,10 @@ on limits, errors and mode changes, and on budgets. A second reading of the
 plan added six cases (R11 to R16), and the first routed pass added R17. The
 plans of the two ECOs were reviewed the same way, by a reviewer who had only
 the requirements, the specification and the plans, and added E1 to E7 (eco1)
-and E20 to E24 (eco2). Gate simulation of eco1 added E8. Each row gives the
+and E20 to E24 (eco2). Gate simulation of eco1 added E8. The plan of the
+eight-lane derivative ``jilin_bsp8`` was reviewed twice, once with the plan
+(D1 to D5) and once by a reviewer who had only the requirements, the
+specification, the interface and the plan (D6 to D11). Each row gives the
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -323,3 +326,58 @@ failing case, its severity, the fix and the test or run that covers it.
        alone, and no combined revision exists. ``ID`` is 0x4253_5001 for the
        base, 0x4253_5002 for eco1 and 0x4253_5003 for eco2.
      - bench ``regs`` of each revision
+   * - D1
+     - The bench, model and cases were six-lane only. Run as it stood, the derivative's configuration would simulate six lanes and print the base's 86.8%, and with only the bench's count raised the six-lane workload gives 65.1%. Bank slots 3 and 7, ring words 192 to 255 and the fourth arbiter requester had never been simulated.
+     - high
+     - The lane count is a define of the bench (``BSP_LANES``, ``BSP_TOP``) and an argument of the model and case generator (``--lanes``). The derivative has its own cases in ``tests/cases8`` and design file, an eight-lane workload (rows on lanes 0 to 3, tiles on 4 to 7), a ring case through slots 3 and 7 and a four-start test. The six-lane cases regenerate byte for byte and the eco1 and eco2 patches still apply.
+     - derivative bench: 12 runs at eight lanes, ``ctx_rate_pct`` 84.6; base, eco1 and eco2 bench unchanged
+   * - D2
+     - The planned size of 228,000 cells lets the size check pass up to 342,000 cells, while the route memory fits only about 125,000. The second review asked for a lock at 125,000 cells.
+     - medium
+     - Not changed: the planned size is the specification's locked limit. The derivative's netlist has 114,596 cells and its route runs alone on the machine.
+     - peak memory of the derivative's route in ``runs/bsp8.rst``
+   * - D3
+     - The outline was not fixed before layout. A die widened to 265.6 by 166 um after an overflowing global route would fall to about 42% and no locked check would fail.
+     - medium
+     - The outline is derived by the specification's rule from the first synthesis (``bsp8/outline.tcl``) before any floorplan run, and goes into ``signoff/jilin_bsp8.toml`` as a die-area goal in the same commit.
+     - die-area goal 41,154 to 41,156 um2; floorplan check utilization 44.3% at placement
+   * - D4
+     - Four refill requesters a bank hold a DMA write longer than three, and the derivative would read the base's ``ID``.
+     - medium
+     - The longest write wait is measured on the eight-lane workload and the four-start test and given in the integration notes, with the note that eco2's write priority is not in the derivative. ``ID`` reads 0x4253_3801 on the derivative.
+     - ``FIGURE dma_write_wait_max``: 8 cycles on the workload, 184 cycles on the four-start test; bench ``regs`` at eight lanes
+   * - D5
+     - A rebuilt and re-signed base would be a database that never shipped: the macro script is a floorplan input of the base, and eco1 and eco2 would start from a new base.
+     - medium
+     - The derivative has its own flow settings, macro script, work folder and stamps. The base's stage inputs keep their content.
+     - every base and revision stamp equal at 9c21a20 and after the derivative's commits (``runs/bsp8.rst``)
+   * - D6
+     - The specification placed each ring at ``64 * (lane mod 3)``. Read as written at eight lanes, lane 3 would overwrite lane 0's ring and words 192 to 255 would never be addressed.
+     - high
+     - The derivative's section of the specification gives the general rule (slot ``lane mod (LANES / 2)``, ring from word ``64 * slot``), which is what the RTL does.
+     - ring case at eight lanes: rings of lanes 3 and 7 filled first, 162 words through each
+   * - D7
+     - At 80% of 4 bins a cycle the issue port must accept about 0.72 operations a cycle, against about 0.55 at six lanes, and a wavefront copy holds it for about 90 cycles.
+     - medium
+     - Measured rather than budgeted: the eight-lane workload runs on RTL before the floorplan.
+     - eight-lane workload, ``ctx_rate_pct`` 84.6 over 33,423 cycles
+   * - D8
+     - The plan's eight-lane floorplan gave tiles of 38 by 63 um and lane regions, from the pre-trial outline. At the derivative's outline a tile is about 51.7 by 80.2 um, and the base dropped the regions.
+     - low
+     - The derivative's macro script derives the tiles from its own outline, and the lanes have no regions, as in the base.
+     - floorplan check; lane locality 75.5% at global route; zero overflow at global route
+   * - D9
+     - Two macros from one RTL could give two definitions of one module name in an SoC netlist.
+     - medium
+     - The top is ``jilin_bsp8`` in every view, and the hierarchical netlist's modules carry the top's name (for example ``bsp_issue$jilin_bsp8.u_issue``), so no module name is shared with the base's.
+     - views of ``jilin_bsp8`` (``make bsp8-views``)
+   * - D10
+     - Three chains a lane pair give twelve chains of 778 flops against 592 or 593 in the rest.
+     - low
+     - Kept, and stated in the specification. A shift takes 778 cycles.
+     - floorplan check chain list; scan shift simulation of all sixteen chains
+   * - D11
+     - A ``LANE_START`` that makes all four lanes of a bank drop the rest of their substreams holds the bank's port for the whole drop, since refills win over writes.
+     - medium
+     - Not changed in the derivative, which keeps the base's arbitration. The integration notes give the figure, and eco2's write priority is the fix where it matters.
+     - four-start test: 184 cycles with 46 words dropped a lane

@@ -414,7 +414,8 @@ always OKAY.
      - ``ID``
      - RO
      - 0x4253_5001
-     - block identifier and revision
+     - block identifier and revision; 0x4253_3801 on the eight-lane
+       derivative ``jilin_bsp8``
    * - 0x004
      - ``CONTROL``
      - RW

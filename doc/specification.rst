@@ -486,3 +486,128 @@ its register (55 ps at most) and leaves at least 17 ps for an LVT gate. The layo
 measured by ``scripts/report_paths.tcl``. The flow holds the 60 ps by a larger
 setup uncertainty at the range registers' clock pins (``flow/range_margin.tcl``),
 which sign-off does not read.
+
+Derivative jilin_bsp8
+---------------------
+
+``jilin_bsp8`` is the same RTL at ``LANES = 8``, hardened as a macro of its own
+for pipes that decode eight substreams. It sits beside the six-lane base in
+one SoC. Ports, pin sides, clocks, modes, constraints, port budgets and every
+target are the base's. The derivative is made by a patch on a copy of the
+frozen sources that changes only the top module's name and its default
+``LANES``, and the ``ID`` value. Neither ECO revision applies to it, so it has
+the base's arbitration (a refill wins over a DMA write) and no ``PROFILE``
+bit.
+
+Lanes, banks and rings
+~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's stream bank is ``lane / (LANES / 2)`` and its slot in that bank is
+``lane mod (LANES / 2)``. Its ring takes words ``64 * slot`` to
+``64 * slot + 63`` of the bank. At eight lanes every slot is used, so the
+fourth slot of each bank (lanes 3 and 7, ring words 192 to 255) is the
+fourth requester of the bank's arbiter.
+
+.. list-table:: Lane slots at eight lanes
+   :header-rows: 1
+
+   * - Stream bank
+     - Slot 0
+     - Slot 1
+     - Slot 2
+     - Slot 3
+   * - 0 (lanes 0 to 3)
+     - lane 0, words 0 to 63
+     - lane 1, words 64 to 127
+     - lane 2, words 128 to 191
+     - lane 3, words 192 to 255
+   * - 1 (lanes 4 to 7)
+     - lane 4, words 0 to 63
+     - lane 5, words 64 to 127
+     - lane 6, words 128 to 191
+     - lane 7, words 192 to 255
+
+A lane still needs a word at most every 32 cycles, so a bank's four lanes ask
+for at most one refill every 8 cycles and leave at least seven of eight bank
+cycles to the DMA. The longest wait of a DMA write grows with the fourth
+requester. After four ``LANE_START`` in one bank each lane fetches two words,
+and the round robin then holds the bank's port for up to eight cycles in a
+row, against six with three lanes. A beat for the other bank waits behind the
+held one in the stream input's skid buffer. The testbench measures the
+longest wait, and the integration notes give it.
+
+The derivative has ten SRAMs: eight context banks (fakeram7_256x32) and two
+stream banks (fakeram_256x128).
+
+Identity
+~~~~~~~~
+
+``ID`` reads 0x4253_3801 on the derivative ("BS8", revision 1). The base reads
+0x4253_5001 as released, eco1 0x4253_5002 and eco2 0x4253_5003. Software tells
+the two macros apart by this read alone. The fields that name lanes 6 and 7
+(``STATUS`` bits 6, 7, 14 and 15, ``RING_LEVEL[6]`` and ``RING_LEVEL[7]``,
+mask bits 58 and 59 of an operation, ``str_tdest`` 6 and 7, and
+``res_data[127:96]``) are live on the derivative and read 0 or are ignored on
+the base.
+
+Outline
+~~~~~~~
+
+The outline follows the base's rule from the derivative's first synthesis
+(``bsp8/outline.tcl`` on its synthesized database). The standard-cell area at
+scan flops is taken at 46% of the core less the area that the macros and
+their halos keep out and the two empty edge rows, 1.6 wide to 1 tall, in whole
+rows of 0.27 um and sites of 0.054 um. Since 1.6 x 0.27 um is eight sites,
+every row count gives the exact ratio.
+
+.. list-table:: Outline from the first synthesis at LANES = 8
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells
+     - 114,596 (11,765 flops)
+   * - Standard-cell area, after the scan swap
+     - 13,493 um2, 14,351 um2
+   * - Kept out by 8 context banks with halos
+     - 5,759 um2 (16.36 by 44 um each)
+   * - Kept out by the 2 stream banks with halos
+     - 3,999 um2 (45.44 by 88 um)
+   * - Outline
+     - 256.608 by 160.38 um (594 rows, 4,752 sites)
+   * - Die area
+     - 41,155 um2, at 45.9% by this count
+
+The die area is a goal of the derivative's sign-off configuration and is not
+widened to relieve congestion. A floorplan that overflows is redesigned.
+
+Floorplan
+~~~~~~~~~
+
+The two stream banks sit back to back at the centre, each facing the four
+lanes it feeds, with the 50 um bank column between the halves. Lanes 0 to 3
+are in the west half and lanes 4 to 7 in the east half, each half as two
+columns of two tiles about 51.7 by 80.2 um, numbered west to east. The even
+lane of a column takes its north tile and the odd lane its south tile, so each
+context bank is flush with the north or south die edge. The bank stands on the
+west side of its tile in the west half and on the east side in the east half,
+pins facing the lane logic. As in the base the lanes have no placement regions.
+The issue unit is placed west, the packer east with its gather of eight lanes,
+the stream input north and ``bsp_regs`` south, by the placer from their pins.
+Halos, channel blockages and pin layers are the base's.
+
+Power and scan
+~~~~~~~~~~~~~~
+
+The grid is the base's, drawn over the derivative's outline. The flip-chip
+micro-bumps keep the base's pitch of 43.2 um (four M9 strap pitches) and pad
+size, in a checkerboard of 6 by 4 with 12 bumps a rail. Static IR drop must
+stay within 3% with 3 mW a stream bank and 1.5 mW a context bank (18 mW of
+SRAM load).
+
+Sixteen chains run on the same scan ports. The eight lanes are taken in
+neighbouring pairs (0 and 1, 2 and 3, 4 and 5, 6 and 7, each a column of the
+floorplan) with three chains a pair, and four chains run through the rest of
+the block. The 11,705 scan flops give twelve chains of 778 flops and four of
+592 or 593. The lane chains are longer than the rest by a third, and a shift
+takes 778 cycles.

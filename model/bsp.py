@@ -1,6 +1,11 @@
+import os
+
 from .cabac import H265, H266, Decoder, entry_valid
 
-LANES = 6
+# jilin_bsp has six lanes and jilin_bsp8 eight, half of them in each stream bank
+LANES = int(os.environ.get("BSP_LANES", "6"))
+if LANES not in (6, 8):
+    raise ValueError(f"BSP_LANES is {LANES}, not 6 or 8")
 RING_WORDS = 64
 
 CTX_RUN = 0x1

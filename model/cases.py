@@ -287,21 +287,22 @@ def ops_case(codec, seed):
     b.sync(0)
 
     # MASKS WITHOUT AN EXISTING LANE
-    b.ctx_run(ABSENT, 16, 3, True)
-    b.byp_run(0x40, 8)
-    b.term(0x80)
-    b.raw(ABSENT, 8, True)
-    b.dec_init(0x40)
-    b.win_load(ABSENT, 3, spare[9])
-    b.win_store(0x80, 4, spare[1])
-    b.ctx_write(ABSENT, spare[1], random_entry(r, codec))
-    b.ctx_read(0x40, spare[1])
-    b.lane_start(ABSENT, codec)
-    b.sync(0x80)
-    b.ctx_read(ALL, spare[1])
-    b.ctx_run(ALL | ABSENT, 4, 3)
-    b.byp_run(0x01 | 0x40, 3)
-    b.ctx_read(0x02 | ABSENT, spare[1])
+    if ABSENT:
+        b.ctx_run(ABSENT, 16, 3, True)
+        b.byp_run(0x40, 8)
+        b.term(0x80)
+        b.raw(ABSENT, 8, True)
+        b.dec_init(0x40)
+        b.win_load(ABSENT, 3, spare[9])
+        b.win_store(0x80, 4, spare[1])
+        b.ctx_write(ABSENT, spare[1], random_entry(r, codec))
+        b.ctx_read(0x40, spare[1])
+        b.lane_start(ABSENT, codec)
+        b.sync(0x80)
+        b.ctx_read(ALL, spare[1])
+        b.ctx_run(ALL | ABSENT, 4, 3)
+        b.byp_run(0x01 | 0x40, 3)
+        b.ctx_read(0x02 | ABSENT, spare[1])
 
     # NEXT SUBSTREAM
     b.term(0x10, ones=0x10)
@@ -529,6 +530,94 @@ def ring_case(seed):
     return b.finish(order=order, hold=64, over_limit=(0,))
 
 
+# Lanes 3 and 7 fill their rings, the fourth of each bank at ring words 192 to 255, before lane 0
+# fills its own, and later take more than two rings each while the other lanes of their banks refill.
+def fourth_slot_ring_case(seed, slot_runs=360):
+    b = Builder(seed, follow=0.7)
+    r = b.random
+    codec_of = [H266, H266, H266, H265, H266, H265, H266, H265]
+    pool = r.sample(range(256), 8)
+    load_window(b, codec_of, pool)
+    start_lanes(b, codec_of, ALL & ~0x01)
+
+    # LANE 0, FIRST SUBSTREAM
+    b.lane_start(0x01, H266, extra_words=0)
+    for _ in range(6):
+        b.ctx_run(0x01, r.randint(4, 16), r.randrange(8), True)
+        b.byp_run(0x01, 16)
+    b.term(0x01, ones=0x01)
+    first = b.lanes[0]
+    first.extra_words = 60 - first.words()
+
+    # LANE 0, SECOND SUBSTREAM
+    b.lane_start(0x01, H266)
+    b.ctx_run(0x01, 16, 0, True)
+    b.byp_run(0x01, 12)
+    b.term(0x01, ones=0x01)
+    b.raw(0x01, 16, align=True)
+    while b.lanes[0].writer.position < 11 * 128 - 40:
+        b.raw(0x01, 16)
+    b.dec_init(0x01)
+    for _ in range(3):
+        b.ctx_run(0x01, 16, r.randrange(8), True)
+    b.sync(0x01)
+
+    # LANE 6 RUNS PAST ITS LAST WORD
+    b.ctx_run(0x40, 10, 0, True)
+    b.end_encoding(0x40)
+    for _ in range(18):
+        b.byp_run(0x40, 16)
+    b.sync(0x40)
+
+    # LANE 2, SHORT SUBSTREAMS BACK TO BACK
+    b.ctx_run(0x04, 8, 0, True)
+    b.end_encoding(0x04)
+    for _ in range(9):
+        b.byp_run(0x04, 16)
+    b.lane_start(0x04, H266)
+    b.ctx_run(0x04, 16, 2, True)
+    b.byp_run(0x04, 5)
+    b.lane_start(0x04, H266, extra_words=1)
+    b.ctx_run(0x04, 12, 5, True)
+
+    # LANES 1, 4 AND 5
+    for _ in range(8):
+        b.ctx_run(0x32, r.randint(4, 16), r.randrange(8), True)
+        b.byp_run(0x32, r.randint(8, 16))
+    for _ in range(24):
+        b.byp_run(0x30, 16)
+        b.ctx_run(0x30, 16, r.randrange(8), True)
+    b.lane_start(0x40, H266)
+    b.ctx_run(0x42, 16, 3, True)
+    b.lane_start(0x02, H266)
+    b.ctx_run(0x46, 7, 6, True)
+
+    # FOURTH SLOTS
+    # Both lanes take every run, so they drain their rings at about the same rate and the word of one
+    # that waits for ring space never holds back a word that the other needs.
+    for _ in range(slot_runs):
+        for _ in range(3):
+            b.byp_run(0x88, 16)
+        b.ctx_run(0x88, r.randint(4, 16), r.randrange(8), True)
+    b.sync(ALL)
+
+    # STREAM ORDER
+    # Every word of lanes 1, 2, 4, 5 and 6 fits in its ring, so only lanes 0, 3 and 7 hold the stream.
+    for lane in b.lanes:
+        lane.close()
+    words = {lane.index: sum(len(s) for s in lane.substreams) for lane in b.lanes}
+    order = [3] * bsp.RING_WORDS + [7] * bsp.RING_WORDS + [0] * words[0]
+    others = {lane: words[lane] for lane in (1, 2, 4, 5, 6)}
+    while any(others.values()):
+        for lane in others:
+            if others[lane]:
+                order.append(lane)
+                others[lane] -= 1
+    for index in range(bsp.RING_WORDS, max(words[3], words[7])):
+        order += [lane for lane in (3, 7) if index < words[lane]]
+    return b.finish(order=order, hold=3 * bsp.RING_WORDS, over_limit=(0, 3, 7))
+
+
 # LATENCY
 
 def latency_case(seed):
@@ -553,14 +642,14 @@ def latency_case(seed):
 
 
 # WORKLOAD
-# Lanes 0 to 2 decode wavefront rows of an H.266 picture, lanes 3 to 5 tiles of an H.265 picture.
+# The lanes of bank 0 decode wavefront rows of an H.266 picture, the lanes of bank 1 tiles of an H.265 picture.
 # The host merges the lanes' operations in the order of the cycle at which each lane should reach
 # them, counting 2 cycles a context-coded or terminate bin, 4 bypass bins a cycle and nothing for
 # background window transfers, so that no lane waits behind another lane's full queue for long.
 
 WORKLOAD_BURST = 16
-ROW_LANES = (0, 1, 2)
-TILE_LANES = (3, 4, 5)
+ROW_LANES = tuple(range(LANES // 2))
+TILE_LANES = tuple(range(LANES // 2, LANES))
 START_CYCLES = 8
 BYPASS_LENGTHS = (1, 1, 2, 3, 4, 4, 5, 6, 8, 8, 10, 12, 14, 16, 16)
 
@@ -575,7 +664,7 @@ class LaneWork:
         self.bound = list(bound)       # bank address of each window entry
         self.spare = list(spare)
         self.starts = starts           # window addresses of a new substream, by row parity
-        self.row = lane % 3
+        self.row = lane % len(ROW_LANES)
         self.time = 4 * lane
         self.runs = 0
         self.previous = set(range(8))
@@ -639,8 +728,8 @@ class LaneWork:
     def next_substream(self, works):
         b = self.builder
         b.term(self.mask, ones=self.mask)
-        self.row += 3
-        starts = self.starts[self.row % 2]
+        self.row += len(ROW_LANES)
+        starts = self.starts[self.parity()]
         if self.lane in ROW_LANES:
             self.copy_from(works[ROW_LANES[ROW_LANES.index(self.lane) - 1]], starts)
         else:
@@ -656,6 +745,10 @@ class LaneWork:
         self.previous = set(range(8))
         self.time += START_CYCLES
         self.begin_ctus()
+
+    # A lane takes the two sets of start addresses in turn
+    def parity(self):
+        return (self.row % len(ROW_LANES) + self.row // len(ROW_LANES)) % 2
 
     # Wavefront copy: the lane of the row above hands its current contexts to the next row
     def copy_from(self, above, starts):
@@ -727,7 +820,7 @@ CASES = {
     "ops_h266": lambda: ops_case(H266, 266),
     "random_1": lambda: random_case(1001, 320),
     "random_2": lambda: random_case(1002, 320),
-    "ring": lambda: ring_case(64),
+    "ring": lambda: ring_case(64) if LANES == 6 else fourth_slot_ring_case(64),
     "latency": lambda: latency_case(7),
     "workload": lambda: workload_case(80),
     "after_reset": lambda: after_reset_case(5),
@@ -767,5 +860,9 @@ def main(arguments):
     return 0
 
 
+# The lane count is fixed when the model is imported, so --lanes starts the program again with it
 if __name__ == "__main__":
+    if sys.argv[1:2] == ["--lanes"] and len(sys.argv) > 2:
+        os.environ["BSP_LANES"] = sys.argv[2]
+        os.execv(sys.executable, [sys.executable, "-m", "model.cases", *sys.argv[3:]])
     sys.exit(main(sys.argv[1:]))

@@ -248,5 +248,9 @@ def main(arguments):
     return 1 if failures else 0
 
 
+# The lane count is fixed when the model is imported, so --lanes starts the program again with it
 if __name__ == "__main__":
+    if sys.argv[1:2] == ["--lanes"] and len(sys.argv) > 2:
+        os.environ["BSP_LANES"] = sys.argv[2]
+        os.execv(sys.executable, [sys.executable, "-m", "model.selftest", *sys.argv[3:]])
     sys.exit(main(sys.argv[1:]))

@@ -211,9 +211,28 @@ if {[tcl::mathfunc::max {*}$lengths] > 1.25 * $scan_flops / 16.0} {
 
 # ROUTING AND SUPPLY LAYERS
 # Straps are told from the landing pads of via stacks by their length.
-set config [read [open $settings]]
+# The derivative's settings include the base's and override some of them, so an include is read
+# in its place and the last setting of a name counts.
+proc read_settings {path} {
+  set file [open $path]
+  set text ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)$} $line -> relative]} {
+      append text [read_settings [file join [file dirname $path] $relative]]
+    } elseif {[regexp {^\s*-?include\s} $line]} {
+      error "$path: cannot follow '$line'"
+    } else {
+      append text $line \n
+    }
+  }
+  close $file
+  return $text
+}
+
+set config [read_settings $settings]
 foreach {name wanted} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
-  if {![regexp "export $name = (\\S+)" $config -> value] || $value ne $wanted} {
+  set value [lindex [regexp -all -inline "export $name = (\\S+)" $config] end]
+  if {$value ne $wanted} {
     fail "$name is not $wanted"
   }
 }

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -6,6 +7,7 @@ import pya
 # The SRAMs have no layout in the kit, so their cells are empty by design. Any other empty cell
 # means that a cell's GDS was missing at the merge.
 allowed_empty = re.compile(r"fakeram")
+design = os.environ.get("DESIGN_NAME", "jilin_bsp")
 
 layout = pya.Layout()
 layout.read(gds)  # noqa: F821 (set by -rd)
@@ -14,8 +16,8 @@ empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
 unexpected = [name for name in empty if not allowed_empty.match(name)]
 
 print(f"views: gds top cell {', '.join(tops)}, {layout.cells()} cells, empty: {', '.join(empty) or 'none'}")
-if tops != ["jilin_bsp"]:
-    print(f"views: the top cell of the GDS must be jilin_bsp alone, found {tops}")
+if tops != [design]:
+    print(f"views: the top cell of the GDS must be {design} alone, found {tops}")
     sys.exit(1)
 # Every shape of the block must lie inside its outline, so the bounding box is the die.
 width, height = (float(value) for value in die.split())  # noqa: F821 (set by -rd)

@@ -1,6 +1,7 @@
 set database [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "build/flow/final.odb"}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set skew_dir [expr {[info exists ::env(SKEW_DIR)] ? $::env(SKEW_DIR) : "build/skew"}]
 set limit 80.0
 set failures 0
 
@@ -25,8 +26,8 @@ set routed [expr {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"}]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  file mkdir build/skew
-  set spef build/skew/$corner.spef
+  file mkdir $skew_dir
+  set spef $skew_dir/$corner.spef
   write_spef $spef
   read_spef $spef
 } else {

@@ -5,9 +5,12 @@ cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 POWER_DB=${POWER_DB:-build/flow/final.odb}
 POWER_DIR=${POWER_DIR:-build/power}
-# A revision gives the bench of its own copy and the arguments that point it at its cases.
+DESIGN_NAME=${DESIGN_NAME:-jilin_bsp}
+# A revision gives the bench of its own copy and the arguments that point it at its cases. The
+# derivative also gives the bench its defines for lane count and top.
 BENCH=${BENCH:-tb/jilin_bsp_tb.sv}
 BENCH_ARGS=${BENCH_ARGS:-}
+BENCH_DEFINES=${BENCH_DEFINES:-}
 
 # Every target of the block holds at SS, so the ratio is taken there rather than at TT.
 POWER_CORNER=${POWER_CORNER:-SS}
@@ -24,17 +27,17 @@ for tool in openroad yosys verilator; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
 mkdir -p "$POWER_DIR"
-rm -rf "$POWER_DIR"/power.odb "$POWER_DIR"/power.spef "$POWER_DIR"/jilin_bsp.v "$POWER_DIR"/cells.txt "$POWER_DIR"/cell_functions.v "$POWER_DIR"/cells.v \
+rm -rf "$POWER_DIR"/power.odb "$POWER_DIR"/power.spef "$POWER_DIR"/$DESIGN_NAME.v "$POWER_DIR"/cells.txt "$POWER_DIR"/cell_functions.v "$POWER_DIR"/cells.v \
   "$POWER_DIR"/clock_gates.v "$POWER_DIR"/verilator "$POWER_DIR"/*.vcd "$POWER_DIR"/*.annotation "$POWER_DIR"/*.log
 
 # NETLIST
 # The database is copied first because another run may be writing its folder.
 [ -f "$POWER_DB" ] || fail "no database $POWER_DB"
 cp "$POWER_DB" "$POWER_DIR"/power.odb
-SCAN_DB=$POWER_DIR/power.odb SCAN_NETLIST=$POWER_DIR/jilin_bsp.v \
+SCAN_DB=$POWER_DIR/power.odb SCAN_NETLIST=$POWER_DIR/$DESIGN_NAME.v \
   openroad -exit -no_init -threads 4 scripts/scan_netlist.tcl > "$POWER_DIR"/netlist.log 2>&1 \
   || fail "openroad could not write the netlist, see $POWER_DIR/netlist.log"
-grep -oE '^ +[A-Za-z0-9_]+ ' "$POWER_DIR"/jilin_bsp.v | tr -d ' ' | grep -v -x -e wire -e input -e output -e assign \
+grep -oE '^ +[A-Za-z0-9_]+ ' "$POWER_DIR"/$DESIGN_NAME.v | tr -d ' ' | grep -v -x -e wire -e input -e output -e assign \
   | sort -u > "$POWER_DIR"/cells.txt
 
 # CELL MODELS
@@ -65,8 +68,8 @@ done > "$POWER_DIR"/clock_gates.v
 # The bench's delays in initial blocks raise warnings that would otherwise stop Verilator.
 verilator --binary -j 4 --top-module power_activity_tb --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
   --trace --trace-underscore --Mdir "$POWER_DIR"/verilator -o workload \
-  "$POWER_DIR"/cells.v "$POWER_DIR"/clock_gates.v tb/models/fakeram*.v "$POWER_DIR"/jilin_bsp.v \
-  "$BENCH" tb/power_activity_tb.sv > "$POWER_DIR"/compile.log 2>&1 \
+  "$POWER_DIR"/cells.v "$POWER_DIR"/clock_gates.v tb/models/fakeram*.v "$POWER_DIR"/$DESIGN_NAME.v \
+  $BENCH_DEFINES "$BENCH" tb/power_activity_tb.sv > "$POWER_DIR"/compile.log 2>&1 \
   || fail "verilator could not build the simulation, see $POWER_DIR/compile.log"
 simulation="$POWER_DIR/verilator/workload +test=workload +case=workload $BENCH_ARGS +period_ns=$PERIOD_NS"
 $simulation > "$POWER_DIR"/workload.log 2>&1 || true

@@ -10,6 +10,11 @@ if {![info exists ::env(BANK_COLUMN_WIDTH)] || ![string is double -strict $::env
   fail "BANK_COLUMN_WIDTH of the flow settings is not given"
 }
 set column $::env(BANK_COLUMN_WIDTH)
+# Rows of tiles in each half: 1 for the base's full-height tiles, 2 for the derivative
+set tile_rows [expr {[info exists ::env(LANE_TILE_ROWS)] ? $::env(LANE_TILE_ROWS) : 1}]
+if {![string is integer -strict $tile_rows] || $tile_rows < 1} {
+  fail "LANE_TILE_ROWS is $tile_rows, not a row count"
+}
 read_db $database
 set block [ord::get_db_block]
 
@@ -42,8 +47,8 @@ foreach inst [$block getInsts] {
   }
 }
 set lanes [dict size $context_banks]
-if {$lanes < 2 || $lanes % 2} {
-  fail "found $lanes context banks (fakeram7_256x32 under g_lane), expected an even count"
+if {$lanes < 2 || $lanes % (2 * $tile_rows)} {
+  fail "found $lanes context banks (fakeram7_256x32 under g_lane), expected a multiple of [expr {2 * $tile_rows}]"
 }
 if {[dict size $stream_banks] != 2} {
   fail "found [dict size $stream_banks] stream banks (fakeram_256x128 under g_bank), expected 2"
@@ -64,13 +69,16 @@ foreach inst [$block getInsts] {
 }
 
 # TILES
-# Lanes are numbered west to east over full-height tiles, half of them on each side of the bank
-# column. The first half reads from stream bank 0, the rest from bank 1.
+# Lanes fill the columns of tiles west to east, half of the columns on each side of the bank
+# column, and a column's lanes run from its north tile down. The first half of the lanes reads
+# from stream bank 0, the rest from bank 1.
 set die [$block getDieArea]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
-set tile_width [expr {($width - $column) / $lanes}]
-puts [format "database %s, %d lanes, tiles %.2f x %.2f um" $database $lanes $tile_width $height]
+set columns [expr {$lanes / $tile_rows}]
+set tile_width [expr {($width - $column) / $columns}]
+set tile_height [expr {$height / $tile_rows}]
+puts [format "database %s, %d lanes, tiles %.2f x %.2f um" $database $lanes $tile_width $tile_height]
 puts [format "%-6s %7s %9s %9s %9s %9s %9s" lane cells "in tile" "to ctx" "to str" "to ctx" farthest]
 puts [format "%-6s %7s %9s %9s %9s %9s %9s" "" "" "%" "mean um" "mean um" "median" "um"]
 set total 0
@@ -79,8 +87,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   if {![dict exists $cells $lane]} {
     fail "lane $lane has no cells"
   }
-  set left [expr {$lane < $lanes / 2 ? $lane * $tile_width : $width - ($lanes - $lane) * $tile_width}]
+  set tile_column [expr {$lane / $tile_rows}]
+  set left [expr {$tile_column < $columns / 2 ? $tile_column * $tile_width : $width - ($columns - $tile_column) * $tile_width}]
   set right [expr {$left + $tile_width}]
+  set top [expr {$height - ($lane % $tile_rows) * $tile_height}]
+  set bottom [expr {$top - $tile_height}]
   set context [dict get $context_banks $lane]
   set stream [dict get $stream_banks [expr {$lane / ($lanes / 2)}]]
   set inside 0
@@ -88,7 +99,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set to_stream 0.0
   foreach cell [dict get $cells $lane] {
     lassign $cell x y
-    if {$x >= $left && $x < $right} { incr inside }
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} { incr inside }
     lappend to_context [distance $x $y $context]
     set to_stream [expr {$to_stream + [distance $x $y $stream]}]
   }

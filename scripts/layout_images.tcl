@@ -36,15 +36,22 @@ proc draw_congestion {} {
 proc draw_lanes {} {
   # Lanes take highlight groups 0 to 5, the shared units group 6 and the SRAMs group 7.
   # Clock tree, port and repair buffers outside the units keep the plain cell colour.
+  # The GUI has only eight groups. With more than six lanes the east half repeats the colours of
+  # the west half, and the bank column between them keeps lanes of one colour apart.
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
+  set lanes 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} { incr lanes }
+  }
+  set colours [expr {$lanes > 6 ? $lanes / 2 : 6}]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst isBlock]} {
       gui::highlight_inst $name 7
     } elseif {[regexp {^g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
-      gui::highlight_inst $name $lane
+      gui::highlight_inst $name [expr {$lane % $colours}]
     } elseif {[regexp {^(u_|g_bank)} $name]} {
       gui::highlight_inst $name 6
     }

@@ -1,21 +1,22 @@
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 set corners {SS TT FF}
+set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "jilin_bsp"}]
 
 # MODELS
 # Each corner's model goes under its own scene, so that one instance reads every table.
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views/jilin_bsp_$corner.lib
+  read_liberty -corner $corner $views/${design}_$corner.lib
 }
 
 set wrapper [file tempfile wrapper_path views_check.v]
-puts $wrapper {module views_check (clk, iss_data, res_valid, cfg_rvalid);
+puts $wrapper [format {module views_check (clk, iss_data, res_valid, cfg_rvalid);
   input clk;
   input [63:0] iss_data;
   output res_valid;
   output cfg_rvalid;
-  jilin_bsp block (.clk(clk), .iss_data(iss_data), .res_valid(res_valid), .cfg_rvalid(cfg_rvalid));
-endmodule}
+  %s block (.clk(clk), .iss_data(iss_data), .res_valid(res_valid), .cfg_rvalid(cfg_rvalid));
+endmodule} $design]
 close $wrapper
 read_verilog $wrapper_path
 file delete $wrapper_path

@@ -6,7 +6,7 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t
 }
 suppress_message ORD 2011
 read_verilog $::env(SCAN_NETLIST)
-link_design jilin_bsp
+link_design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "jilin_bsp"}]
 set block [ord::get_db_block]
 
 # CELLS IN USE

@@ -6,8 +6,9 @@ FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 SCAN_DB=${SCAN_DB:-build/flow/placed.odb}
 SCAN_DIR=${SCAN_DIR:-build/scan}
 SCAN_NETLIST=${SCAN_NETLIST:-}
+DESIGN_NAME=${DESIGN_NAME:-jilin_bsp}
 LIBERTY_DIR=$FLOW_HOME/platforms/asap7/lib/NLDM
-export FLOW_HOME SCAN_DIR
+export FLOW_HOME SCAN_DIR DESIGN_NAME
 
 fail() {
   echo "scan shift: $1"
@@ -27,7 +28,7 @@ rm -rf "$SCAN_DIR"/chains.txt "$SCAN_DIR"/cells.txt "$SCAN_DIR"/cells.v "$SCAN_D
 if [ -z "$SCAN_NETLIST" ]; then
   [ -f "$SCAN_DB" ] || fail "no database $SCAN_DB"
   cp "$SCAN_DB" "$SCAN_DIR"/scan.odb
-  SCAN_NETLIST=$SCAN_DIR/jilin_bsp.v
+  SCAN_NETLIST=$SCAN_DIR/$DESIGN_NAME.v
   SCAN_DB=$SCAN_DIR/scan.odb SCAN_NETLIST=$SCAN_NETLIST \
     openroad -exit -no_init -threads 4 scripts/scan_netlist.tcl > "$SCAN_DIR"/netlist.log 2>&1 \
     || fail "openroad could not write the netlist, see $SCAN_DIR/netlist.log"
@@ -60,9 +61,17 @@ for clock_gate in $(grep '^ICG' "$SCAN_DIR"/cells.txt); do
 done > "$SCAN_DIR"/clock_gates.v
 
 # SIMULATION
+# The shift bench instantiates jilin_bsp, so the netlist of another macro is simulated under that
+# name. Its ports and chains are the base's.
+shift_netlist=$SCAN_NETLIST
+if [ "$DESIGN_NAME" != jilin_bsp ]; then
+  shift_netlist=$SCAN_DIR/shift_netlist.v
+  sed "s/^module $DESIGN_NAME (/module jilin_bsp (/" "$SCAN_NETLIST" > "$shift_netlist"
+  grep -q '^module jilin_bsp (' "$shift_netlist" || fail "no module $DESIGN_NAME in $SCAN_NETLIST"
+fi
 verilator --binary -j 4 --top-module scan_shift_tb --timescale 1ns/1ps -Wno-lint -Wno-style \
   --Mdir "$SCAN_DIR"/verilator -o scan_shift "$SCAN_DIR"/cells.v "$SCAN_DIR"/clock_gates.v \
-  tb/models/fakeram*.v "$SCAN_NETLIST" tb/scan_shift_tb.sv > "$SCAN_DIR"/compile.log 2>&1 \
+  tb/models/fakeram*.v "$shift_netlist" tb/scan_shift_tb.sv > "$SCAN_DIR"/compile.log 2>&1 \
   || fail "verilator could not build the simulation, see $SCAN_DIR/compile.log"
 "$SCAN_DIR"/verilator/scan_shift +chains="$SCAN_DIR"/chains.txt +seed=${SCAN_SEED:-1} > "$SCAN_DIR"/shift.log 2>&1 || true
 grep "^chain" "$SCAN_DIR"/shift.log || true

@@ -1,11 +1,15 @@
 set database [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "build/flow/final.odb"}]
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
-set lef $views/jilin_bsp.lef
-set netlist $views/jilin_bsp.v
-set power_netlist $views/jilin_bsp_pg.v
+set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "jilin_bsp"}]
+set lef $views/$design.lef
+set netlist $views/$design.v
+set power_netlist $views/${design}_pg.v
 file delete $lef $netlist $power_netlist $lef.part $netlist.part $power_netlist.part
 read_db $database
 set block [ord::get_db_block]
+if {[$block getName] ne $design} {
+  error "$database holds the block [$block getName], not $design"
+}
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $lef.part
@@ -31,7 +35,7 @@ set file [open $lef.part]
 set text [read $file]
 close $file
 set pins [regexp -all -line {^\s*PIN } $text]
-if {![regexp {MACRO jilin_bsp} $text] || $pins != $ports} {
+if {![regexp -line "^MACRO $design\\s*$" $text] || $pins != $ports} {
   error "$lef holds $pins pins for $ports ports"
 }
 set die [$block getDieArea]

@@ -1,8 +1,9 @@
 set database [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "build/flow/final.odb"}]
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "jilin_bsp"}]
 set mode $::env(VIEWS_MODE)
-set output $views/jilin_bsp_$mode.sdc
+set output $views/${design}_$mode.sdc
 file delete $output
 if {$mode ni {func shift}} {
   error "VIEWS_MODE is $mode, not func or shift"
@@ -18,7 +19,7 @@ foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2\[12\]*
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_db $database
-read_spef $views/jilin_bsp_SS.spef
+read_spef $views/${design}_SS.spef
 
 # CONSTRAINTS
 # Written back as plain SDC, so that the helper procedures behind the budgets are not needed at

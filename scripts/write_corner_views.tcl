@@ -2,9 +2,10 @@ set database [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "build/fl
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set parasitics [expr {[info exists ::env(VIEWS_PARASITICS)] ? $::env(VIEWS_PARASITICS) : "extract"}]
+set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "jilin_bsp"}]
 set corner $::env(VIEWS_CORNER)
-set spef $views/jilin_bsp_$corner.spef
-set liberty $views/jilin_bsp_$corner.lib
+set spef $views/${design}_$corner.spef
+set liberty $views/${design}_$corner.lib
 file delete $spef $liberty $spef.part $liberty.part
 
 # LIBRARIES OF ONE CORNER
@@ -76,7 +77,7 @@ eval [lindex $clocks 0]
 set_propagated_clock [all_clocks]
 
 # LIBERTY
-write_timing_model -library_name jilin_bsp_$corner -cell_name jilin_bsp $liberty.part
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty.part
 
 # SUPPLY PINS
 # write_timing_model gives the supply ports as plain inputs, which a top would take for

@@ -5,9 +5,12 @@ cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 XCHECK_DB=${XCHECK_DB:-build/flow/final.odb}
 XCHECK_DIR=${XCHECK_DIR:-build/xcheck-netlist}
-# A revision gives the bench of its own copy and the arguments that point it at its cases.
+DESIGN_NAME=${DESIGN_NAME:-jilin_bsp}
+# A revision gives the bench of its own copy and the arguments that point it at its cases. The
+# derivative also gives the bench its defines for lane count and top.
 BENCH=${BENCH:-tb/jilin_bsp_tb.sv}
 BENCH_ARGS=${BENCH_ARGS:-}
+BENCH_DEFINES=${BENCH_DEFINES:-}
 XCHECK_NETLIST=${XCHECK_NETLIST:-}
 XCHECK_TIMEOUT=${XCHECK_TIMEOUT:-240}
 LIBERTY_DIR=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -45,7 +48,7 @@ rm -rf "$XCHECK_DIR"/xcheck.odb "$XCHECK_DIR"/cells.txt "$XCHECK_DIR"/cells.v \
 if [ -z "$XCHECK_NETLIST" ]; then
   [ -f "$XCHECK_DB" ] || fail "no database $XCHECK_DB"
   cp "$XCHECK_DB" "$XCHECK_DIR"/xcheck.odb
-  XCHECK_NETLIST=$XCHECK_DIR/jilin_bsp.v
+  XCHECK_NETLIST=$XCHECK_DIR/$DESIGN_NAME.v
   rm -f "$XCHECK_NETLIST"
   SCAN_DB=$XCHECK_DIR/xcheck.odb SCAN_NETLIST=$XCHECK_NETLIST \
     openroad -exit -no_init -threads 4 scripts/scan_netlist.tcl > "$XCHECK_DIR"/netlist.log 2>&1 \
@@ -84,13 +87,14 @@ done < "$XCHECK_DIR"/cells.txt
 # In the layout each scan_out is the last flop of its chain, which may hold data without a reset,
 # while the RTL drives it low. The bench counts scan_out among the core outputs, so the netlist is
 # wrapped and scan_out is masked with scan_en. The scan shift simulation covers it in shift mode.
-sed 's/^module jilin_bsp (/module jilin_bsp_layout (/' "$XCHECK_NETLIST" > "$XCHECK_DIR"/layout.v
-grep -q '^module jilin_bsp_layout (' "$XCHECK_DIR"/layout.v || fail "no module jilin_bsp in $XCHECK_NETLIST"
-awk '/^module jilin_bsp \(/ { header = 1 } header && /^ *wire / { exit } header { print }' "$XCHECK_NETLIST" > "$XCHECK_DIR"/wrapper.v
+sed "s/^module $DESIGN_NAME (/module ${DESIGN_NAME}_layout (/" "$XCHECK_NETLIST" > "$XCHECK_DIR"/layout.v
+grep -q "^module ${DESIGN_NAME}_layout (" "$XCHECK_DIR"/layout.v || fail "no module $DESIGN_NAME in $XCHECK_NETLIST"
+awk -v header_line="module $DESIGN_NAME (" 'index($0, header_line) == 1 { header = 1 } header && /^ *wire / { exit } header { print }' \
+  "$XCHECK_NETLIST" > "$XCHECK_DIR"/wrapper.v
 cat >> "$XCHECK_DIR"/wrapper.v << EOF
  wire [15:0] layout_scan_out;
 
- jilin_bsp_layout layout (.*, .scan_out(layout_scan_out));
+ ${DESIGN_NAME}_layout layout (.*, .scan_out(layout_scan_out));
 
  assign scan_out = layout_scan_out & {16{scan_en}};
 endmodule
@@ -98,7 +102,7 @@ EOF
 
 # SIMULATION
 timeout "$XCHECK_TIMEOUT" iverilog -g2012 -o "$XCHECK_DIR"/sim -s jilin_bsp_tb "$XCHECK_DIR"/cells.v "$XCHECK_DIR"/clock_gates.v \
-  tb/models/fakeram*.v "$XCHECK_DIR"/wrapper.v "$XCHECK_DIR"/layout.v "$BENCH" > "$XCHECK_DIR"/compile.log 2>&1 \
+  tb/models/fakeram*.v "$XCHECK_DIR"/wrapper.v "$XCHECK_DIR"/layout.v $BENCH_DEFINES "$BENCH" > "$XCHECK_DIR"/compile.log 2>&1 \
   || fail "iverilog could not build the simulation, see $XCHECK_DIR/compile.log"
 
 for run in "${RUNS[@]}"; do

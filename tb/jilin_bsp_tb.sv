@@ -1,12 +1,21 @@
 // Self-checking top-level testbench for jilin_bsp.
 `timescale 1ns / 1ps
 
+// The eight-lane derivative sets these from its design file
+`ifndef BSP_LANES
+`define BSP_LANES 6
+`endif
+`ifndef BSP_TOP
+`define BSP_TOP jilin_bsp
+`endif
+
 module jilin_bsp_tb;
 
   // CONSTANTS
-  localparam int LANES = 6;
+  localparam int LANES = `BSP_LANES;
   localparam int SLOTS = 8;                // lane fields at the ports
   localparam logic [7:0] LANE_MASK = 8'((1 << LANES) - 1);
+  localparam logic [7:0] ABSENT_MASK = ~LANE_MASK;     // mask bits that name no lane
   localparam int MAX_BEATS = 4096;
   localparam int MAX_OPS = 32768;
   localparam int MAX_RESULTS = 32768;
@@ -45,6 +54,8 @@ module jilin_bsp_tb;
   localparam logic [3:0] OP_LANE_START = 4'hA;
   localparam logic [3:0] OP_SYNC = 4'hB;
   localparam logic [3:0] OP_UNUSED = 4'hC;
+
+  localparam logic [31:0] EXPECTED_ID = (LANES == 8) ? 32'h4253_3801 : ID_VALUE;   // jilin_bsp8 has an ID of its own
 
   localparam int SINK_READY = 0;
   localparam int SINK_RANDOM = 1;
@@ -130,7 +141,7 @@ module jilin_bsp_tb;
   logic [31:0]  pin_cfg_rdata;
   logic [1:0]   pin_cfg_rresp;
 
-  jilin_bsp dut (
+  `BSP_TOP dut (
     .clk         (clk),
     .lite_phase  (pin_lite_phase),
     .rst_n       (pin_rst_n),
@@ -364,6 +375,14 @@ module jilin_bsp_tb;
     $readmemh({folder, "meta.hex"}, meta_words);
     beat_count = int'(meta_words[0]);
     op_count = int'(meta_words[1]);
+`ifdef BSP_CASES
+    // The ECO patches edit the six-lane folder above, so a build with cases of its own reads the case
+    // again from its folder. Every case name is also a six-lane case.
+    folder = {`BSP_CASES, "/", name, "/"};
+    $readmemh({folder, "meta.hex"}, meta_words);
+    beat_count = int'(meta_words[0]);
+    op_count = int'(meta_words[1]);
+`endif
     result_count = int'(meta_words[2]);
     response_count = int'(meta_words[3]);
     hold_beats = int'(meta_words[4]);
@@ -445,6 +464,7 @@ module jilin_bsp_tb;
   int      decode_writes [2];
   int      refill_stalls [2];
   int      result_stalls;
+  int      dma_wait_max;               // longest wait of a DMA beat for str_tready
   longint  last_transfer_cycle;
   longint  last_accept_cycle;
   longint  last_result_cycle;
@@ -548,6 +568,8 @@ module jilin_bsp_tb;
       holding = str_tvalid && !str_tready;
       if (str_tvalid && str_tready) begin
         next_beat = next_beat + 1;
+        if (stream_dma && stream_stall_cycles > dma_wait_max)
+          dma_wait_max <= stream_stall_cycles;
         lane_beats[str_tdest] <= lane_beats[str_tdest] + 1;
         last_transfer_cycle <= cycle;
         if (first_decode_cycle >= 0)
@@ -1242,6 +1264,10 @@ module jilin_bsp_tb;
       $display("WORKLOAD bank %0d: %0d writes while decoding, %0d stream stall cycles behind refills", bank,
                decode_writes[bank], refill_stalls[bank]);
     $display("WORKLOAD res_ready low one cycle in %0d, %0d cycles with a result held", RESULT_DUTY, result_stalls);
+    $display("WORKLOAD longest DMA write wait %0d cycles", dma_wait_max);
+    // The six-lane revisions keep the recorded figures of their release, so only the derivative adds this one
+    if (LANES == 8)
+      $display("FIGURE dma_write_wait_max %0d", dma_wait_max);
     $display("FIGURE ctx_rate_pct %0.1f", rate_pct);
     $display("FIGURE cycles %0d", window_cycles);
     $display("FIGURE workload_start_ns %0.3f", first_decode_time);
@@ -1261,6 +1287,67 @@ module jilin_bsp_tb;
     repeat (IDLE_CYCLES) next_cycle();
     $display("FIGURE idle_start_ns %0.3f", idle_start_time);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
+  endtask
+
+  // FOUR STARTS IN A BANK
+  // Every lane decodes a few bypass runs of a first substream of zeros, which leaves most of its words in
+  // the ring, and one LANE_START then starts every lane, so the lanes of each bank discard at once while
+  // the DMA writes their second substreams. A second substream begins with a word of ones, whose offset
+  // of 511 makes its first terminate bin 1, so a lane that starts anywhere but at that word decodes 0.
+  localparam int START_OLD_WORDS = 48;
+  localparam int START_NEW_WORDS = 24;
+  localparam int START_RUNS = 4;
+  localparam logic [15:0] START_TAG = 16'h5157;
+
+  task automatic build_start_case();
+    logic [127:0] ones_result;
+    clear_case("four_start");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int word = 0; word < START_OLD_WORDS; word++)
+        add_beat(3'(lane), word == START_OLD_WORDS - 1, 128'h0);
+      for (int word = 0; word < START_NEW_WORDS; word++)
+        add_beat(3'(lane), word == START_NEW_WORDS - 1, (word == 0) ? {128{1'b1}} : 128'h0);
+    end
+
+    add_op(operation(OP_LANE_START, LANE_MASK, 52'h0));
+    repeat (START_RUNS) begin
+      add_op(operation(OP_BYP_RUN, LANE_MASK, {48'h0, 4'd15}));
+      add_result(128'h0);
+    end
+    add_op(operation(OP_LANE_START, LANE_MASK, 52'h0));
+    add_op(operation(OP_TERM, LANE_MASK, 52'h0));
+    ones_result = 128'h0;
+    for (int lane = 0; lane < LANES; lane++)
+      ones_result[16*lane +: 16] = 16'h1;
+    add_result(ones_result);
+    add_op(operation(OP_SYNC, LANE_MASK, {36'h0, START_TAG}));
+    add_response({8'h00, LANE_MASK, START_TAG});
+
+    // operations wait for the first substreams
+    hold_beats = LANES * START_OLD_WORDS;
+  endtask
+
+  task automatic run_four_start();
+    initial_reset();
+    lite_write(ADDRESS_CONTROL, 32'h1, 4'hF);
+    build_start_case();
+    dma_sort();
+    stream_dma = 1'b1;
+    dma_done = 1'b0;
+    start_engine(1'b0);
+    fork
+      dma_run();
+    join_none
+    wait_engine_done();
+    while (!dma_done)
+      next_cycle();
+
+    $display("START %0d lanes a bank started at once, longest DMA write wait %0d cycles", LANES / 2, dma_wait_max);
+    $display("FIGURE dma_write_wait_max %0d", dma_wait_max);
+    if (dma_wait_max == 0)
+      report_error("no DMA write waited behind the discards");
+    expect_register(ADDRESS_STATUS, {16'h0, LANE_MASK, 8'h00}, "with every lane stopped in its second substream");
+    check_bin_count("after the four starts");
   endtask
 
   // RESET RUNS
@@ -1337,7 +1424,7 @@ module jilin_bsp_tb;
     lite_rst_n <= 1'b1;
     expect_register(ADDRESS_CONTROL, 32'h0, "first read after the AXI4-Lite reset");
     expect_register(ADDRESS_PROFILE, 32'h0, "after the AXI4-Lite reset");
-    expect_register(ADDRESS_ID, ID_VALUE, "after the AXI4-Lite reset");
+    expect_register(ADDRESS_ID, EXPECTED_ID, "after the AXI4-Lite reset");
 
     // the reset CONTROL stops the core counters, which keep their count
     lite_read(ADDRESS_CYCLE_COUNT, first_count);
@@ -1446,7 +1533,7 @@ module jilin_bsp_tb;
     lite_rst_n <= 1'b1;
     expect_register(ADDRESS_CONTROL, 32'h0, "first read after the AXI4-Lite reset");
     expect_register(ADDRESS_PROFILE, 32'h0, "after the AXI4-Lite reset");
-    expect_register(ADDRESS_ID, ID_VALUE, "after the AXI4-Lite reset");
+    expect_register(ADDRESS_ID, EXPECTED_ID, "after the AXI4-Lite reset");
 
     // both at minimum length, together
     load_case("after_reset");
@@ -1517,7 +1604,7 @@ module jilin_bsp_tb;
   task automatic build_register_case();
     clear_case("registers");
 
-    // stream: lanes 2 and 4 zeros, lane 7 dropped, lane 5 ones (held back)
+    // stream: lanes 2 and 4 zeros, lane 7 one word (dropped below eight lanes), lane 5 ones (held back)
     add_beat(3'd2, 1'b0, 128'h0);
     add_beat(3'd4, 1'b0, 128'h0);
     add_beat(3'd2, 1'b0, 128'h0);
@@ -1535,7 +1622,7 @@ module jilin_bsp_tb;
     add_op(operation(OP_LANE_START, 8'h10, 52'h1));
 
     // decode
-    add_op(operation(OP_CTX_RUN, 8'hD4, {44'h0, 1'b0, 3'd3, 4'd11}));
+    add_op(operation(OP_CTX_RUN, 8'h14 | ABSENT_MASK, {44'h0, 1'b0, 3'd3, 4'd11}));
     add_result({16'h0, 16'h0, 16'h0, 16'h0FFF, 16'h0, 16'h0FFF, 16'h0, 16'h0});
     add_op(operation(OP_BYP_RUN, 8'h14, {48'h0, 4'd6}));
     add_result(128'h0);
@@ -1563,8 +1650,8 @@ module jilin_bsp_tb;
     add_op(operation(OP_NONE, 8'hFF, 52'h0));
     add_op(operation(OP_CTX_RUN, 8'h00, {44'h0, 1'b0, 3'd3, 4'd11}));
     add_op(operation(OP_SYNC, 8'h00, 52'h1234));
-    add_op(operation(OP_CTX_RUN, 8'hC0, {44'h0, 1'b0, 3'd3, 4'd11}));
-    add_op(operation(OP_CTX_READ, 8'h80, {12'h0, 8'd5, 32'h0}));
+    add_op(operation(OP_CTX_RUN, ABSENT_MASK, {44'h0, 1'b0, 3'd3, 4'd11}));
+    add_op(operation(OP_CTX_READ, 8'h80 & ABSENT_MASK, {12'h0, 8'd5, 32'h0}));
     add_op(operation(OP_SYNC, 8'h14, 52'hBEEF));
     add_response(32'h0000_BEEF);
   endtask
@@ -1577,7 +1664,7 @@ module jilin_bsp_tb;
       add_op(operation(OP_TERM, 8'h20, 52'h0));
       add_result(128'h1 << 80);
     end
-    add_op(operation(OP_SYNC, 8'hA4, 52'h0A0B));
+    add_op(operation(OP_SYNC, 8'h24 | (8'h80 & ABSENT_MASK), 52'h0A0B));
     add_response(32'h0020_0A0B);
   endtask
 
@@ -1593,7 +1680,7 @@ module jilin_bsp_tb;
     initial_reset();
 
     // reset values
-    expect_register(ADDRESS_ID, ID_VALUE, "after reset");
+    expect_register(ADDRESS_ID, EXPECTED_ID, "after reset");
     expect_register(ADDRESS_CONTROL, 32'h0, "after reset");
     expect_register(ADDRESS_PROFILE, 32'h0, "after reset");
     expect_register(ADDRESS_STATUS, 32'h0, "after reset");
@@ -1610,7 +1697,7 @@ module jilin_bsp_tb;
     lite_write(ADDRESS_CYCLE_COUNT, 32'hFFFF_FFFF, 4'hF);
     for (int lane = 0; lane < SLOTS; lane++)
       lite_write(ADDRESS_RING_LEVEL + 12'(4 * lane), 32'hFFFF_FFFF, 4'hF);
-    expect_register(ADDRESS_ID, ID_VALUE, "after a write to a read-only register");
+    expect_register(ADDRESS_ID, EXPECTED_ID, "after a write to a read-only register");
     expect_register(ADDRESS_STATUS, 32'h0, "after a write to a read-only register");
     expect_register(ADDRESS_BIN_COUNT, 32'h0, "after a write to a read-only register");
     expect_register(ADDRESS_CYCLE_COUNT, 32'h0, "after a write to a read-only register");
@@ -1659,7 +1746,8 @@ module jilin_bsp_tb;
       poll_cycle();
     repeat (10) next_cycle();
     for (int lane = 0; lane < SLOTS; lane++)
-      expect_register(ADDRESS_RING_LEVEL + 12'(4 * lane), (lane == 2) ? 32'd3 : (lane == 4) ? 32'd2 : 32'd0,
+      expect_register(ADDRESS_RING_LEVEL + 12'(4 * lane),
+                      (lane == 2) ? 32'd3 : (lane == 4) ? 32'd2 : (lane == 7 && lane < LANES) ? 32'd1 : 32'd0,
                       "with words waiting and no lane started");
     expect_register(ADDRESS_STATUS, 32'h0, "with words waiting and no lane started");
 
@@ -1776,6 +1864,7 @@ module jilin_bsp_tb;
       refill_stalls[bank] = 0;
     end
     result_stalls = 0;
+    dma_wait_max = 0;
     last_transfer_cycle = 0;
     last_accept_cycle = -1000;
     last_result_cycle = 0;
@@ -1852,6 +1941,8 @@ module jilin_bsp_tb;
       if (case_name == "")
         case_name = "workload";
       run_workload(case_name);
+    end else if (test_name == "four_start") begin
+      run_four_start();
     end else if (test_name == "reset_core") begin
       run_reset_core();
     end else if (test_name == "reset_lite") begin
