@@ -217,3 +217,13 @@ specification's uncertainty. Records of the runs are beside this file.
      - 0 beyond stock
      - 11,303 (eco2 11,308, eco1 11,316)
      - release.rst
+   * - jilin_bsp8 first pass from an empty build, ``make -j2``
+     - cce253c
+     - global route; detailed route; closure SS session
+     - +12.1 at global route (estimate); -21.3 after the closure's SS session (flow's view)
+     - 0; -390.9
+     - -28.0 (SS) at global route; -12.7 (SS) after the SS session
+     - 0
+     - 0 after detailed route
+     - 13,855 at placement
+     - bsp8.rst

@@ -1,0 +1,122 @@
+Derivative jilin_bsp8: first pass from an empty build
+=====================================================
+
+The eight-lane derivative was built with ``make -j2`` in a fresh checkout whose
+``build/`` was empty: ``make -j2 bsp8-grt`` at commit cce253c, judged at
+global route, then ``make -j2 bsp8-final`` over the same build. The flow ran
+at 8 threads, alone on the machine during the detailed routes. The run passed
+the base floorplan point where ``make -j2`` used to stop (the ORFS sub-make now
+runs with ``-j1``).
+
+Outline
+-------
+
+The outline comes from the first synthesis (``bsp8/outline.tcl``, run on a
+trial synthesis in another folder and again on this run's synthesis, with the
+same figures): 114,596 cells, 14,351 um2 at scan flops, 9,757 um2 kept out by
+the macros and halos, 256.608 by 160.38 um (41,155 um2). It went into
+``signoff/jilin_bsp8.toml`` as a die-area goal in commit cce253c, before the
+floorplan ran.
+
+Floorplan and placement
+-----------------------
+
+The floorplan check on the placed database (``make bsp8-floorplan-check``)
+passes::
+
+    die 256.608 x 160.380 um, ratio 1.600, core 160.380 um tall
+    cells 13855 um2 over 31256 um2 free, utilization 44.3%
+    scan chains: 778 778 778 778 778 778 778 778 778 778 778 778 592 592 592 593, 11705 of 11705 scan flops
+
+The lanes cluster at their context banks (``runs/bsp8/lanes.png``, east half
+in the west half's colours). 75.5% of a lane's cells lie in its own tile at
+global route, against about 40% in the base's full-height tiles.
+
+Global route
+------------
+
+Zero overflow on every layer, with M2 at 40% and M3 at 30% of their resources
+(``runs/bsp8/congestion.png``). The congestion sits in the lanes, not in the
+refill buses at the centre::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              922107        369592           40.08%             0 /  0 /  0
+    M3             1254258        379969           30.29%             0 /  0 /  0
+    M4              956525        152142           15.91%             0 /  0 /  0
+    Total          5627897        994498           17.67%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 777670 um
+
+After the clock tree and repair the flow's estimate gave setup +12.1 ps at SS
+with its 10 ps margin and the range update margin of the base, and hold
+-28 ps at SS and -156 ps at FF, which the post-route closure repairs on
+extracted parasitics as in the base. The SRAM clock pins were tapped 10 to 42
+ps behind their targets of 20 ps ahead of the register mean, inside the
+specification's window of 50 ps. The skew script on the clock-tree database
+read 53.0 ps at SS and 45.5 ps at FF with every SRAM within 50 ps.
+
+Detailed route and closure
+--------------------------
+
+The detailed route ended with 0 violations and 0 antenna violations in
+51:30 at a peak of 35.7 GB. The closure's SS session (threshold swap, hold
+repair on extracted parasitics) read::
+
+    [INFO FLW-0071] standard-cell leakage at SS 1.874 mW before the swap, 0.665 mW after 39109 swaps
+    closed func slow: setup WNS -21.3 ps TNS -390.9 ps, hold WNS -12.7 ps TNS -12.7 ps
+    closed shift slow: setup WNS 4991.8 ps TNS 0.0 ps, hold WNS -12.1 ps TNS -12.1 ps
+
+So the routed derivative misses setup at SS by 21.3 ps in the flow's view,
+which still carries the base's 60 ps range update margin for eco1 (the
+derivative has no eco1). Which paths fail, and whether they are range updates
+that sign-off times without that margin, has not been read yet. The FF
+session (hold repair and the route of every net) was running when this
+record was written.
+
+Time and peak memory
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (min:s)
+     - Peak memory (GB)
+   * - synthesis (Yosys and database)
+     - 3:50
+     - 1.0
+   * - floorplan, macros, taps, grid
+     - 1:16
+     - 1.3
+   * - global placement with scan stitch and scan enable tree
+     - 6:28
+     - 2.4
+   * - resize and detailed placement
+     - 2:29
+     - 1.5
+   * - clock tree, balance, SRAM taps, repair
+     - 24:35
+     - 2.8
+   * - global route and repair
+     - 12:32
+     - 3.7
+   * - detailed route
+     - 51:30
+     - 35.7
+   * - closure at FF, route of every net
+     - running
+     - 36.3 so far
+
+Release 1.0 untouched
+---------------------
+
+The base's and revisions' stage stamps were computed from a checkout of the
+release commit 9c21a20 and of each derivative commit (cce253c, c7c46fa) into
+the same folder, with no flow run (``make FLOW_WORK=DIR DIR/stamps/final`` and
+the same for ``eco1-final`` and ``eco2-final``). All fourteen stamps, from
+``synth`` to ``eco2-final``, are equal, so ``make final``, ``make eco1`` and
+``make eco2`` rebuild the released databases from unchanged inputs. A rebuild
+of the base on this machine was not run.
+
+The base's ``lock,design,bench,coverage,mutants`` and the revisions'
+``design,bench`` were run again on commit c7c46fa with the lane-count bench:
+all pass, with the same runs and ``bench_ctx_rate_pct`` 86.8.

@@ -37,6 +37,22 @@ figure below comes from that run, and its record is `runs/release.rst`.
   moved), and every own script passes, the bound on the longest refill wait
   included.
 
+The eight-lane derivative `jilin_bsp8` (same RTL at `LANES = 8`, ten SRAMs,
+its own outline of 256.608 by 160.38 um) is not signed off and release 1.1
+has not been made. Its first pass from an empty build reached a detailed
+route with no violations (commit cce253c, `runs/bsp8.rst`), but after the
+closure's SS session setup at SS reads -21.3 ps in the flow's view, and idle
+power read 15.2% on the clock-tree database. Its closure, sign-off and views
+are the next work. Release 1.0 is untouched: every stage stamp of the base
+and both revisions is equal at 9c21a20 and after the derivative's commits.
+
+![Derivative placement by lane](runs/bsp8/lanes.png)
+
+The derivative at global route: lanes 0 to 3 in the west half, 4 to 7 in the
+east half in the same colours, two tiles a column, context banks at the north
+and south edges, stream banks at the centre (`runs/bsp8/congestion.png` has
+its congestion map).
+
 ## Targets and measured results
 
 Figures are from the release run at commit 9c21a20 (`runs/release.rst`,
@@ -45,26 +61,27 @@ SRAMs have typical-only timing views, derated by 10%, so every figure that
 rests on them is an estimate. Setup is the worst functional path and hold the
 worst of both modes.
 
-| Target | Specification | Base | eco1 | eco2 |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, release bars | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) |
-| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps |
-| Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps |
-| Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps |
-| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | pass | pass |
-| Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 | same (frozen) | same (frozen) |
-| Static IR drop | within 3% per rail | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD |
-| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | pass | every item passes |
-| DRC, LVS | no class beyond a stock block's | pass (69 of 345 windows) | pass | pass |
-| SLVT share | at most 32% | 5.5% | 5.5% | 5.5% |
-| Idle power | within 15% of workload | 9.9% at SS | 9.9% at SS | 9.9% at SS |
-| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% | 86.8% |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 |
-| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 |
-| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass |
-| ECO instances | at most 400 | | 149 (none moved) | 33 |
-| Longest refill wait | 2 cycles (eco2) | | | 2 cycles (workload and write priority test) |
-| Cells | about 50,000 planned | 88,854 synthesized, 89,016 placed | 87,808 synthesized, 89,165 placed | 88,534 synthesized |
+| Target | Specification | Base | eco1 | eco2 | jilin_bsp8 (first pass, open) |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, release bars | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) | not run: closure unfinished |
+| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps | -21.3 ps SS after the closure's SS session, flow's view (runs/bsp8.rst, cce253c) |
+| Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps | not measured after closure |
+| Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps | 53.0 SS, 45.5 FF ps on the clock-tree database, estimates |
+| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | pass | pass | not run |
+| Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 | same (frozen) | same (frozen) | 256.608 x 160.38 um, 41,155 um2, 44.3% at placement |
+| Static IR drop | within 3% per rail | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | not run |
+| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | pass | every item passes | not run |
+| DRC, LVS | no class beyond a stock block's | pass (69 of 345 windows) | pass | pass | detailed route 0 violations; sign-off not run |
+| SLVT share | at most 32% | 5.5% | 5.5% | 5.5% | 23.6% at placement, before the closure's swap |
+| Idle power | within 15% of workload | 9.9% at SS | 9.9% at SS | 9.9% at SS | 15.2% on the clock-tree database, estimates (miss) |
+| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% | 86.8% | 84.6% over 33,423 cycles, over 4 bins a cycle (c7c46fa) |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; mutants 100%, control 95% (temporary configuration, before signoff/jilin_bsp8.toml) |
+| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 on the clock-tree database |
+| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL pass; netlist pass on the clock-tree database |
+| ECO instances | at most 400 | | 149 (none moved) | 33 | |
+| Longest refill wait | 2 cycles (eco2) | | | 2 cycles (workload and write priority test) | |
+| Longest DMA write wait | measured (derivative) | 6 cycles (workload) | | | 8 cycles workload, 184 cycles four-start test |
+| Cells | about 50,000 planned | 88,854 synthesized, 89,016 placed | 87,808 synthesized, 89,165 placed | 88,534 synthesized | 114,596 synthesized, 228,000 planned |
 
 Views of each revision are written by `make views` (GDS, LEF, Liberty for SS,
 TT and FF, both netlists, SPEF per corner, SDC per mode, pin order). The pin
@@ -102,6 +119,22 @@ order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
   15 GB, so on a 47 GB machine a route fits beside one sign-off run only, and
   three sign-off runs at once were killed (`runs/release.rst`).
 - The floorplan check traces chains only on the placed database.
+- jilin_bsp8: setup at SS -21.3 ps after the closure's SS session, in the
+  flow's view with the base's 60 ps range update margin, which the derivative
+  does not need (it has no eco1). The failing paths have not been read.
+- jilin_bsp8: idle power 15.2% of the workload's on the clock-tree database
+  with placement estimates, above the 15% target; not yet measured on
+  extracted parasitics.
+- jilin_bsp8: a `LANE_START` that makes four lanes of a bank drop the rest of
+  their substreams holds DMA writes to that bank for the whole drop (184
+  cycles in the four-start test), because the derivative keeps the base's
+  arbitration (design review D11).
+- jilin_bsp8: twelve scan chains of 778 flops and four of 592 or 593.
+- jilin_bsp8: its sign-off configuration has not been run beyond lock,
+  design and bench; coverage and mutants ran on a temporary configuration.
+- The eight-lane bench reads each case twice (from `tests/cases` and then
+  from `tests/cases8`), because the ECO patches fix the lines that build the
+  case path, so every eight-lane case shares a name with a six-lane one.
 
 ## Use
 
@@ -125,4 +158,17 @@ Python 3.11. `make images` also needs Debian's `xvfb` and ImageMagick.
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make selftest` | the reference model's encoder round trip and vector check |
 
+| `make bsp8-synth` ... `bsp8-final` | the derivative's flow stages under `build/bsp8/flow/`, from the sources that `make bsp8-source` patches into `build/bsp8/src/` |
+| `make bsp8-signoff`, `bsp8-release`, `bsp8-views` | the derivative's sign-off with every own check, its release bars and its views (macro `jilin_bsp8`) |
+| `make bsp8-skew`, `-lanes`, `-idle-power`, `-scan-sim`, `-xcheck`, `-xcheck-netlist`, `-floorplan-check`, `-images` | the derivative's own checks |
+| `make cases8`, `make selftest8` | the eight-lane cases in `tests/cases8/` and their self-check |
+
 `build/` may be a link to a cache folder. Nothing under it is committed.
+
+`make -j N` runs independent targets side by side (for example the base and
+the derivative, or the own checks of `make signoff`), while every ORFS call
+runs serially (`-j1`), since the ORFS rules race under a job server. The flow
+stages of one design still follow one another. Thread counts come from
+`NUM_CORES` and `ECO_THREADS`, not from `-j`. `make -j2 bsp8-grt` from an
+empty `build/` ran through, and `make -j2 bsp8-final` over it passed the
+detailed route (`runs/bsp8.rst`).
