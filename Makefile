@@ -151,8 +151,10 @@ images:
 # CONTINUOUS INTEGRATION
 ci-flow: $(FLOW_WORK)/placed.odb
 
-ci: selftest xcheck
+ci: selftest selftest8 xcheck
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6
+	$(MAKE) bsp8-source
+	signoff run signoff/jilin_bsp8.toml --only lock,design,bench -j 6 --out build/signoff-ci/jilin_bsp8
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/placed.odb
 	$(MAKE) floorplan-check
