@@ -590,3 +590,54 @@ Known limits
 - The views of release 1.0 come from the databases of its release run
   (``runs/release.rst``). Its sign-off verdicts and any open item are listed
   in the README.
+
+Eight-lane derivative jilin_bsp8
+--------------------------------
+
+``jilin_bsp8`` is a second macro built from the same RTL at eight lanes, for
+pipes that decode eight substreams, and can sit beside ``jilin_bsp`` in one
+SoC. Its ports, pin sides, pin layers, clocks, modes and port budgets are the
+base's, so the port timing windows, the reset sequence and the
+``lite_phase`` rule above apply to it unchanged. eco1 and eco2 are revisions
+of the six-lane base only. The derivative has the base's arbitration (a refill
+wins over a DMA write) and no ``PROFILE`` bit, and reads ``ID`` 0x4253_3801.
+
+It is not signed off, and no hand-off views of it have been released. What is
+known from its first layout pass (run record Derivative jilin_bsp8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - jilin_bsp8
+   * - Outline
+     - 256.608 by 160.38 um (41,155 um2), die and core coinciding
+   * - Macros
+     - 8 context banks (fakeram7_256x32), flush with the north and south
+       edges, and 2 stream banks (fakeram_256x128) at the centre
+   * - Signal pins
+     - the base's 509 ports on the same edges and layers, spread over the
+       derivative's edges by the same script
+   * - Bumps
+     - 6 by 4 checkerboard at 43.2 um, 12 a rail, pads over two M9 straps
+       each at x = 23.6 + 43.2 k um (VDD straps 18.2 and 29.0 + 43.2 k,
+       VSS straps 5.4 um east of them), rows at y = 15.6 + 43.2 r um
+   * - Straps
+     - the base's grid: M9 and M8 at 10.8 um pitch, M5 straps, M1 and M2 rails
+   * - Static IR drop
+     - not yet run; target within 3% with 18 mW of SRAM load
+   * - Clock insertion delay
+     - not yet measured on a final database
+   * - Scan
+     - 16 chains on the base's scan ports, twelve of 778 flops and four of
+       592 or 593
+   * - Longest DMA write wait
+     - 8 cycles on the eight-lane workload (6 on the base); 184 cycles when
+       the four lanes of a bank drop 46 words each at one ``LANE_START``
+
+The DMA owner must allow for the second figure. A ``LANE_START`` that makes
+the lanes of a bank drop the rest of their substreams holds writes to that
+bank, and through the stream input's buffer to the other bank, for the whole
+drop, because every refill wins over a write. Software that starts four lanes
+of a bank at once mid-substream should expect ``str_tready`` low for that
+long.
