@@ -219,11 +219,11 @@ specification's uncertainty. Records of the runs are beside this file.
      - release.rst
    * - jilin_bsp8 first pass from an empty build, ``make -j2``
      - cce253c
-     - global route; detailed route; closure SS session
-     - +12.1 at global route (estimate); -21.3 after the closure's SS session (flow's view)
-     - 0; -390.9
-     - -28.0 (SS) at global route; -12.7 (SS) after the SS session
+     - global route; detailed route; closure
+     - +12.1 at global route (estimate); -22.9 after closure (flow's view)
+     - 0; -381.9
+     - -28.0 (SS) at global route; +8.6 (FF) after closure
      - 0
-     - 0 after detailed route
+     - 0 after detailed route and after closure
      - 13,855 at placement
      - bsp8.rst

@@ -65,12 +65,36 @@ repair on extracted parasitics) read::
     closed func slow: setup WNS -21.3 ps TNS -390.9 ps, hold WNS -12.7 ps TNS -12.7 ps
     closed shift slow: setup WNS 4991.8 ps TNS 0.0 ps, hold WNS -12.1 ps TNS -12.1 ps
 
-So the routed derivative misses setup at SS by 21.3 ps in the flow's view,
-which still carries the base's 60 ps range update margin for eco1 (the
-derivative has no eco1). Which paths fail, and whether they are range updates
-that sign-off times without that margin, has not been read yet. The FF
-session (hold repair and the route of every net) was running when this
-record was written.
+The FF session (hold repair in both modes, then the route of every net)
+ended with 0 route violations after seven passes, and the report session at
+SS read::
+
+    closed func fast: setup WNS 215.5 ps TNS 0.0 ps, hold WNS 8.6 ps TNS 0.0 ps
+    closed shift fast: setup WNS 5479.3 ps TNS 0.0 ps, hold WNS 8.6 ps TNS 0.0 ps
+    closed func slow: setup WNS -22.9 ps TNS -381.9 ps, hold WNS 23.6 ps TNS 0.0 ps
+    closed shift slow: setup WNS 4987.5 ps TNS 0.0 ps, hold WNS 23.6 ps TNS 0.0 ps
+
+Hold is met at both corners in both modes. Setup at SS misses by 22.9 ps, and
+the failing paths are not the range updates that carry the base's margin for
+eco1. They end at the stream input's ring write pointers and in the decoders
+and context windows of lanes 0 and 3::
+
+    u_stream_in/ring_wr_ptr[26]$_SDFFE_PN0P_/D                  -22.89 (VIOLATED)
+    u_stream_in/ring_wr_ptr[27]$_SDFFE_PN0P_/D                  -21.97 (VIOLATED)
+    u_stream_in/ring_wr_ptr[34]$_SDFFE_PN0P_/D                  -20.05 (VIOLATED)
+    g_lane[0].u_lane/u_decoder/held_offset[8]$_DFFE_PP_/D        -16.38 (VIOLATED)
+    g_lane[3].u_lane/u_window/entry_index[4][3]$_DFFE_PP_/D      -14.68 (VIOLATED)
+    g_lane[3].u_lane/u_decoder/bin_value$_DFFE_PP_/D             -13.82 (VIOLATED)
+
+The stream input sits at the north edge between the two halves and keeps the
+write pointers of eight rings, two more than the base, and lanes 0 and 3 are
+the lanes farthest from their stream bank in the west half. The paths have not
+been traced beyond their endpoints yet. The closure's threshold swap had moved
+39,109 cells to slower flavours for leakage (1.874 to 0.665 mW at SS), so the
+first fix to try is a swap floor that keeps these paths' cells at their
+placement flavours, then setup repair on extracted parasitics before the FF
+session. The finish stage was running when this record was written, and
+sign-off has not been run on the derivative.
 
 Time and peak memory
 --------------------
@@ -103,8 +127,8 @@ Time and peak memory
      - 51:30
      - 35.7
    * - closure at FF, route of every net
-     - running
-     - 36.3 so far
+     - about 40 (from the make log's dates)
+     - 36.3
 
 Release 1.0 untouched
 ---------------------

@@ -40,9 +40,11 @@ figure below comes from that run, and its record is `runs/release.rst`.
 The eight-lane derivative `jilin_bsp8` (same RTL at `LANES = 8`, ten SRAMs,
 its own outline of 256.608 by 160.38 um) is not signed off and release 1.1
 has not been made. Its first pass from an empty build reached a detailed
-route with no violations (commit cce253c, `runs/bsp8.rst`), but after the
-closure's SS session setup at SS reads -21.3 ps in the flow's view, and idle
-power read 15.2% on the clock-tree database. Its closure, sign-off and views
+route with no violations and through the post-route closure (commit
+cce253c, `runs/bsp8.rst`): hold is met at SS and FF in both modes, but setup
+at SS reads -22.9 ps in the flow's view on the stream input's ring write
+pointers and in lanes 0 and 3, and idle power read 15.2% on the clock-tree
+database. Its closure, sign-off and views
 are the next work. Release 1.0 is untouched: every stage stamp of the base
 and both revisions is equal at 9c21a20 and after the derivative's commits.
 
@@ -64,8 +66,8 @@ worst of both modes.
 | Target | Specification | Base | eco1 | eco2 | jilin_bsp8 (first pass, open) |
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS, release bars | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) | not run: closure unfinished |
-| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps | -21.3 ps SS after the closure's SS session, flow's view (runs/bsp8.rst, cce253c) |
-| Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps | not measured after closure |
+| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps | -22.9 SS, +215.5 FF ps after closure, flow's view (runs/bsp8.rst, cce253c) |
+| Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps | +23.6 SS, +8.6 FF ps after closure, flow's view |
 | Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps | 53.0 SS, 45.5 FF ps on the clock-tree database, estimates |
 | Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | pass | pass | not run |
 | Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 | same (frozen) | same (frozen) | 256.608 x 160.38 um, 41,155 um2, 44.3% at placement |
@@ -119,9 +121,10 @@ order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
   15 GB, so on a 47 GB machine a route fits beside one sign-off run only, and
   three sign-off runs at once were killed (`runs/release.rst`).
 - The floorplan check traces chains only on the placed database.
-- jilin_bsp8: setup at SS -21.3 ps after the closure's SS session, in the
-  flow's view with the base's 60 ps range update margin, which the derivative
-  does not need (it has no eco1). The failing paths have not been read.
+- jilin_bsp8: setup at SS -22.9 ps after the closure, in the flow's view, on
+  the stream input's ring write pointers and in lanes 0 and 3. The derivative
+  also carries the base's 60 ps range update margin for eco1, which it does
+  not need; those paths are not among the failing ones.
 - jilin_bsp8: idle power 15.2% of the workload's on the clock-tree database
   with placement estimates, above the 15% target; not yet measured on
   extracted parasitics.
@@ -171,4 +174,4 @@ runs serially (`-j1`), since the ORFS rules race under a job server. The flow
 stages of one design still follow one another. Thread counts come from
 `NUM_CORES` and `ECO_THREADS`, not from `-j`. `make -j2 bsp8-grt` from an
 empty `build/` ran through, and `make -j2 bsp8-final` over it passed the
-detailed route (`runs/bsp8.rst`).
+detailed route and the closure (`runs/bsp8.rst`).
