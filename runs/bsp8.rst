@@ -99,6 +99,9 @@ sign-off has not been run on the derivative.
 Time and peak memory
 --------------------
 
+From the ORFS logs; the closure sessions from the times their logs were last
+written, since those logs carry no elapsed line.
+
 .. list-table::
    :header-rows: 1
 
@@ -126,9 +129,15 @@ Time and peak memory
    * - detailed route
      - 51:30
      - 35.7
-   * - closure at FF, route of every net
-     - about 40 (from the make log's dates)
-     - 36.3
+   * - closure at SS: threshold swap, hold repair
+     - 16:55
+     - not logged
+   * - closure at FF: hold repair, route of every net
+     - 1:08:02
+     - 36.3 (detailed router's own figure)
+   * - closure report at SS
+     - 3:48
+     - not logged
 
 Release 1.0 untouched
 ---------------------
