@@ -96,6 +96,27 @@ placement flavours, then setup repair on extracted parasitics before the FF
 session. The finish stage was running when this record was written, and
 sign-off has not been run on the derivative.
 
+The finish stage then wrote the final database and GDS. ``make -j2
+bsp8-final`` took 2:27:31 from the global-route database, with a peak of
+37.9 GB (``/usr/bin/time -v``). Three own checks ran on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make bsp8-skew``
+     - passes: 55.4 ps at SS (mean 288.7 ps), 37.3 ps at FF (mean 174.5 ps),
+       over 11,705 registers; SRAM clock pins -6.2 to +18.8 ps at SS and
+       -21.0 to +26.6 ps at FF from the register mean
+   * - ``make bsp8-vt``
+     - passes: SLVT 0.9% of 114,540 cells, LVT 29.9%
+   * - ``make bsp8-outline``
+     - passes: ratio 1.600, 14,480 um2 of cells, utilization 46.3%
+
+Idle power, scan shift, the four-state netlist check and the sign-off command
+have not been run on it.
+
 Time and peak memory
 --------------------
 

@@ -68,13 +68,13 @@ worst of both modes.
 | Sign-off | SIGNOFF PASS, release bars | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) | not run: closure unfinished |
 | Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps | -22.9 SS, +215.5 FF ps after closure, flow's view (runs/bsp8.rst, cce253c) |
 | Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps | +23.6 SS, +8.6 FF ps after closure, flow's view |
-| Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps | 53.0 SS, 45.5 FF ps on the clock-tree database, estimates |
+| Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps | 55.4 SS, 37.3 FF ps on the final database (1bcb950 checks, cce253c layout) |
 | Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | pass | pass | not run |
-| Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 | same (frozen) | same (frozen) | 256.608 x 160.38 um, 41,155 um2, 44.3% at placement |
+| Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 | same (frozen) | same (frozen) | 256.608 x 160.38 um, 41,155 um2, 46.3% on the final database |
 | Static IR drop | within 3% per rail | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | not run |
 | Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | pass | every item passes | not run |
 | DRC, LVS | no class beyond a stock block's | pass (69 of 345 windows) | pass | pass | detailed route 0 violations; sign-off not run |
-| SLVT share | at most 32% | 5.5% | 5.5% | 5.5% | 23.6% at placement, before the closure's swap |
+| SLVT share | at most 32% | 5.5% | 5.5% | 5.5% | 0.9% on the final database |
 | Idle power | within 15% of workload | 9.9% at SS | 9.9% at SS | 9.9% at SS | 15.2% on the clock-tree database, estimates (miss) |
 | Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% | 86.8% | 84.6% over 33,423 cycles, over 4 bins a cycle (c7c46fa) |
 | Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; mutants 100%, control 95% (temporary configuration, before signoff/jilin_bsp8.toml) |
