@@ -44,7 +44,7 @@ route with no violations and through the post-route closure (commit
 cce253c, `runs/bsp8.rst`): hold is met at SS and FF in both modes, but setup
 at SS reads -22.9 ps in the flow's view on the stream input's ring write
 pointers and in lanes 0 and 3, and idle power read 15.2% on the clock-tree
-database. Its closure, sign-off and views
+database. Its setup repair, sign-off and views
 are the next work. Release 1.0 is untouched: every stage stamp of the base
 and both revisions is equal at 9c21a20 and after the derivative's commits.
 
