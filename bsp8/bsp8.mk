@@ -9,6 +9,8 @@ BSP8_SOURCES = rtl tb tests model design.json constraints
 BSP8_RESULTS = $(abspath $(BSP8_FLOW))/results/asap7/jilin_bsp8/base
 BSP8_CLOSED = $(abspath $(BSP8_FLOW))/results/asap7/jilin_bsp8/closed
 BSP8_CLOSED_LOGS = $(abspath $(BSP8_FLOW))/logs/asap7/jilin_bsp8/closed
+BSP8_TUNED = $(abspath $(BSP8_FLOW))/results/asap7/jilin_bsp8/tuned
+BSP8_TUNED_LOGS = $(abspath $(BSP8_FLOW))/logs/asap7/jilin_bsp8/tuned
 BSP8_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/bsp8/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(abspath $(BSP8_FLOW)) DONT_USE_CELLS="$(DONT_USE)"
 
@@ -30,9 +32,11 @@ $(eval $(call bsp8_stamp,cts,place,$(CTS_INPUTS)))
 $(eval $(call bsp8_stamp,grt,cts,$(GRT_INPUTS)))
 $(eval $(call bsp8_stamp,route,grt,$(ROUTE_INPUTS)))
 $(eval $(call bsp8_stamp,closure,route,$(CLOSURE_INPUTS)))
-$(eval $(call bsp8_stamp,final,closure,$(FINAL_INPUTS)))
+$(eval $(call bsp8_stamp,setup,closure,bsp8/setup.tcl flow/modes.tcl flow/range_margin.tcl))
+$(eval $(call bsp8_stamp,final,setup,$(FINAL_INPUTS)))
 
-.PHONY: cases8 selftest8 bsp8-source bsp8-synth bsp8-floorplan bsp8-place bsp8-cts bsp8-grt bsp8-route bsp8-closure bsp8-final
+.PHONY: cases8 selftest8 bsp8-source bsp8-synth bsp8-floorplan bsp8-place bsp8-cts bsp8-grt bsp8-route bsp8-closure \
+	bsp8-setup bsp8-final
 
 bsp8-synth: $(BSP8_FLOW)/synth.v
 bsp8-floorplan: $(BSP8_FLOW)/floorplan.odb
@@ -41,6 +45,7 @@ bsp8-cts: $(BSP8_FLOW)/cts.odb
 bsp8-grt: $(BSP8_FLOW)/grt.odb
 bsp8-route: $(BSP8_FLOW)/routed.odb
 bsp8-closure: $(BSP8_FLOW)/closed.odb
+bsp8-setup: $(BSP8_FLOW)/tuned.odb
 bsp8-final: $(BSP8_FLOW)/final.odb
 
 # SOURCES
@@ -99,11 +104,26 @@ $(BSP8_FLOW)/closed.odb: $(BSP8_STAMPS)/closure $(BSP8_FLOW)/routed.odb
 	  CLOSURE_INPUT=$(BSP8_CLOSED)/5_route.odb
 	cp $(BSP8_CLOSED)/5_route.odb $@
 
-$(BSP8_FLOW)/final.odb: $(BSP8_STAMPS)/final $(BSP8_FLOW)/closed.odb
-	rm -f $(BSP8_CLOSED)/6_* $(BSP8_CLOSED_LOGS)/6_*
-	$(BSP8_ORFS) FLOW_VARIANT=closed -o $(BSP8_CLOSED)/5_route.odb -o $(BSP8_CLOSED)/5_route.sdc finish
-	cp $(BSP8_CLOSED)/6_final.gds $(BSP8_FLOW)/final.gds
-	cp $(BSP8_CLOSED)/6_final.odb $@
+# SLEW AND SETUP REPAIR
+# In the variant "tuned", the slow session clones the drivers of nets that the closure's route left
+# over the slew limit and routes again, then moves the cells of paths short at SS to a faster
+# flavour. The fast session checks hold and the electrical limits at FF. The route runs alone.
+BSP8_SETUP = $(BSP8_ORFS) FLOW_VARIANT=tuned run RUN_SCRIPT=$(CURDIR)/bsp8/setup.tcl
+
+$(BSP8_FLOW)/tuned.odb: $(BSP8_STAMPS)/setup $(BSP8_FLOW)/closed.odb
+	mkdir -p $(BSP8_TUNED)
+	rm -f $(BSP8_TUNED)/*
+	cp $(BSP8_CLOSED)/5_route.sdc $(BSP8_TUNED)/5_route.sdc
+	$(BSP8_SETUP) CORNERS=slow SETUP_STEP=slow RUN_LOG_NAME_STEM=5_5_setup_slow \
+	  SETUP_INPUT=$(abspath $(BSP8_FLOW)/closed.odb) SETUP_OUTPUT=$(BSP8_TUNED)/5_route.odb
+	$(BSP8_SETUP) CORNERS=fast SETUP_STEP=fast RUN_LOG_NAME_STEM=5_5_setup_fast SETUP_INPUT=$(BSP8_TUNED)/5_route.odb
+	cp $(BSP8_TUNED)/5_route.odb $@
+
+$(BSP8_FLOW)/final.odb: $(BSP8_STAMPS)/final $(BSP8_FLOW)/tuned.odb
+	rm -f $(BSP8_TUNED)/6_* $(BSP8_TUNED_LOGS)/6_*
+	$(BSP8_ORFS) FLOW_VARIANT=tuned -o $(BSP8_TUNED)/5_route.odb -o $(BSP8_TUNED)/5_route.sdc finish
+	cp $(BSP8_TUNED)/6_final.gds $(BSP8_FLOW)/final.gds
+	cp $(BSP8_TUNED)/6_final.odb $@
 
 # EIGHT-LANE CASES
 cases8:
