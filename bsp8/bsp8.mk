@@ -105,9 +105,9 @@ $(BSP8_FLOW)/closed.odb: $(BSP8_STAMPS)/closure $(BSP8_FLOW)/routed.odb
 	cp $(BSP8_CLOSED)/5_route.odb $@
 
 # SLEW AND SETUP REPAIR
-# In the variant "tuned", the slow session clones the drivers of nets that the closure's route left
-# over the slew limit and routes again, then moves the cells of paths short at SS to a faster
-# flavour. The fast session checks hold and the electrical limits at FF. The route runs alone.
+# In the variant "tuned", the slow session clones the buffers that drive nets near or over the slew
+# limit and routes every net again, then moves the cells of paths short at SS to a faster flavour.
+# The fast session checks hold and the electrical limits at FF. The route runs alone.
 BSP8_SETUP = $(BSP8_ORFS) FLOW_VARIANT=tuned run RUN_SCRIPT=$(CURDIR)/bsp8/setup.tcl
 
 $(BSP8_FLOW)/tuned.odb: $(BSP8_STAMPS)/setup $(BSP8_FLOW)/closed.odb

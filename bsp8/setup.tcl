@@ -96,12 +96,12 @@ proc electrical_violations {} {
 # SLEW AFTER THE CLOSURE ROUTE
 # The closure's full re-route lengthened the wires of a buffer in lane 2 that drives 71 decoder
 # inputs, which then broke the slew limit (323 ps at SS, 342 ps at FF). repair_design reported the
-# net and inserted nothing, so the driver of each net over 90% of the library's 320 ps is cloned
-# here, the clone taking the eastern half of the loads. Only the new cell moves, and only the
-# nets that it touches lose their wires before an incremental route. Clock nets are the tree's.
-# The detailed router still visits the whole block, so this costs the time and memory of a full
-# route and must run alone.
-set slew_limit 288
+# net and inserted nothing. The driver of every net over three quarters of the library's 320 ps at
+# SS is therefore cloned here where it is a buffer or an inverter, and the clone takes the eastern
+# half of the loads. At FF such nets read up to 10% above SS, and another route can lengthen them
+# again, so the margin is wide. Nets driven by logic gates keep their drivers. Clock nets are the
+# tree's.
+set slew_limit 240
 
 proc slew_nets {} {
   set_max_transition $::slew_limit [current_design]
@@ -133,16 +133,16 @@ proc split_net {net} {
       lappend loads [list $x $y $iterm]
     }
   }
-  if {$driver ne ""} {
-    set inst [$driver getInst]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
+  if {$driver eq "" || [llength [$net getBTerms]] || [llength $loads] < 4} {
+    return {}
+  }
+  set inst [$driver getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
     }
   }
-  if {$driver eq "" || [llength [$net getBTerms]] || [llength $inputs] != 1 || [llength $loads] < 4} {
-    utl::warn FLW 93 "net [$net getName] has no single-input driver to clone and is left as it is"
+  if {[llength $inputs] != 1} {
     return {}
   }
 
@@ -164,7 +164,7 @@ proc split_net {net} {
   $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
   $clone setPlacementStatus PLACED
   utl::info FLW 94 "[$net getName]: [llength $moved] of [llength $loads] loads moved to a clone of [$inst getName]"
-  return [list $net $output [$input getNet]]
+  return $clone
 }
 
 proc route {arguments} {
@@ -181,21 +181,25 @@ proc route {arguments} {
   return [lmap {match pin} $pins {set pin}]
 }
 
+# A route of the changed nets alone, against the old wires of the others, found over a million
+# violations a third into its first pass, as in the closure. Every signal and clock wire is
+# therefore removed, and all nets are routed again along their guides.
 proc repair_slew {} {
   set violating [slew_nets]
-  utl::info FLW 84 "[dict size $violating] nets over $::slew_limit ps of slew at SS"
-  if {![dict size $violating]} return
-
   global_route -start_incremental
-  set nets {}
+  set clones {}
   dict for {name net} $violating {
-    foreach changed [split_net $net] {
-      dict set nets [$changed getName] $changed
-    }
+    lappend clones {*}[split_net $net]
   }
+  utl::info FLW 84 "[dict size $violating] nets over $::slew_limit ps of slew at SS, [llength $clones] drivers cloned"
+  if {![llength $clones]} {
+    global_route -end_incremental
+    return
+  }
+
   set locked {}
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_split [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $clones} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -205,12 +209,12 @@ proc repair_slew {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_setup_congestion.rpt
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_setup_congestion.rpt
 
   # The router can stop with DRT-1231 on a pin that it finds no access to, on a net that was not
   # touched. Those nets lose their wires too, and the route runs once more.
