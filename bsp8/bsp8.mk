@@ -33,7 +33,7 @@ $(eval $(call bsp8_stamp,grt,cts,$(GRT_INPUTS)))
 $(eval $(call bsp8_stamp,route,grt,$(ROUTE_INPUTS)))
 $(eval $(call bsp8_stamp,closure,route,$(CLOSURE_INPUTS)))
 $(eval $(call bsp8_stamp,setup,closure,bsp8/setup.tcl flow/modes.tcl flow/range_margin.tcl))
-$(eval $(call bsp8_stamp,final,setup,$(FINAL_INPUTS)))
+$(eval $(call bsp8_stamp,final,setup,$(FINAL_INPUTS) bsp8/def_stubs.py))
 
 .PHONY: cases8 selftest8 bsp8-source bsp8-synth bsp8-floorplan bsp8-place bsp8-cts bsp8-grt bsp8-route bsp8-closure \
 	bsp8-setup bsp8-final
@@ -105,23 +105,33 @@ $(BSP8_FLOW)/closed.odb: $(BSP8_STAMPS)/closure $(BSP8_FLOW)/routed.odb
 	cp $(BSP8_CLOSED)/5_route.odb $@
 
 # SLEW AND SETUP REPAIR
-# In the variant "tuned", the slow session clones the buffers that drive nets near or over the slew
-# limit and routes every net again, then moves the cells of paths short at SS to a faster flavour.
-# The fast session checks hold and the electrical limits at FF. The route runs alone.
+# In the variant "tuned", the route session clones the buffers that drive nets near or over the slew
+# limit and routes every net again. The swap session picks the cells of paths short at SS for a
+# faster flavour, and the fast session applies them and checks hold and the electrical limits at FF.
+# The route runs alone.
+# The GDS is streamed again from a DEF without the wire end stubs that the stream reader would cut
+# short, and the stage fails if the reader still joins a path.
 BSP8_SETUP = $(BSP8_ORFS) FLOW_VARIANT=tuned run RUN_SCRIPT=$(CURDIR)/bsp8/setup.tcl
 
 $(BSP8_FLOW)/tuned.odb: $(BSP8_STAMPS)/setup $(BSP8_FLOW)/closed.odb
 	mkdir -p $(BSP8_TUNED)
 	rm -f $(BSP8_TUNED)/*
 	cp $(BSP8_CLOSED)/5_route.sdc $(BSP8_TUNED)/5_route.sdc
-	$(BSP8_SETUP) CORNERS=slow SETUP_STEP=slow RUN_LOG_NAME_STEM=5_5_setup_slow \
-	  SETUP_INPUT=$(abspath $(BSP8_FLOW)/closed.odb) SETUP_OUTPUT=$(BSP8_TUNED)/5_route.odb
-	$(BSP8_SETUP) CORNERS=fast SETUP_STEP=fast RUN_LOG_NAME_STEM=5_5_setup_fast SETUP_INPUT=$(BSP8_TUNED)/5_route.odb
+	$(BSP8_SETUP) CORNERS=slow SETUP_STEP=route RUN_LOG_NAME_STEM=5_5_setup_route \
+	  SETUP_INPUT=$(abspath $(BSP8_FLOW)/closed.odb) SETUP_OUTPUT=$(BSP8_TUNED)/5_5_setup_routed.odb
+	$(BSP8_SETUP) CORNERS=slow SETUP_STEP=swap RUN_LOG_NAME_STEM=5_5_setup_swap \
+	  SETUP_INPUT=$(BSP8_TUNED)/5_5_setup_routed.odb SETUP_SWAPS=$(BSP8_TUNED)/5_5_setup_swaps.txt
+	$(BSP8_SETUP) CORNERS=fast SETUP_STEP=fast RUN_LOG_NAME_STEM=5_5_setup_fast \
+	  SETUP_INPUT=$(BSP8_TUNED)/5_5_setup_routed.odb SETUP_SWAPS=$(BSP8_TUNED)/5_5_setup_swaps.txt \
+	  SETUP_OUTPUT=$(BSP8_TUNED)/5_route.odb
 	cp $(BSP8_TUNED)/5_route.odb $@
 
 $(BSP8_FLOW)/final.odb: $(BSP8_STAMPS)/final $(BSP8_FLOW)/tuned.odb
 	rm -f $(BSP8_TUNED)/6_* $(BSP8_TUNED_LOGS)/6_*
 	$(BSP8_ORFS) FLOW_VARIANT=tuned -o $(BSP8_TUNED)/5_route.odb -o $(BSP8_TUNED)/5_route.sdc finish
+	python3 bsp8/def_stubs.py $(BSP8_TUNED)/6_final.def
+	$(BSP8_ORFS) FLOW_VARIANT=tuned do-gds
+	! grep "Joining path" $(BSP8_TUNED_LOGS)/6_1_merge.log
 	cp $(BSP8_TUNED)/6_final.gds $(BSP8_FLOW)/final.gds
 	cp $(BSP8_TUNED)/6_final.odb $@
 

@@ -194,7 +194,7 @@ proc repair_slew {} {
   utl::info FLW 84 "[dict size $violating] nets over $::slew_limit ps of slew at SS, [llength $clones] drivers cloned"
   if {![llength $clones]} {
     global_route -end_incremental
-    return
+    return 0
   }
 
   set locked {}
@@ -244,18 +244,34 @@ proc repair_slew {} {
   if {![design_is_routed]} {
     utl::error FLW 88 "unrouted nets remain after the slew repair"
   }
+  return 1
 }
 
-if {$step eq "slow"} {
+# ROUTE SESSION
+# Extraction rewrites the wires of the database in memory and drops the router's patches, which
+# then cost 26,538 V1 enclosure errors in the GDS. No session therefore writes a database that it
+# has extracted, unless every wire is routed again after the extraction.
+if {$step eq "route"} {
   extract 5_5_setup_closed
   read_mode_sdc func load_parasitics
   report_timing_state "closed func"
   utl::info FLW 89 "[electrical_violations] slew, capacitance and fanout violations at SS before the repair"
   remove_fillers
-  repair_slew
+  if {![repair_slew]} {
+    file copy -force $::env(SETUP_INPUT) $::env(SETUP_OUTPUT)
+    return
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+  write_db $::env(SETUP_OUTPUT)
+  return
+}
+
+# SWAP SESSION
+# The swaps are chosen on the routed database at SS and written to a list, which the fast session
+# applies to the unextracted database.
+if {$step eq "swap"} {
   extract 5_5_setup_repaired
   read_mode_sdc func load_parasitics
   report_timing_state "repaired func"
@@ -274,7 +290,7 @@ if {$step eq "slow"} {
       set masters [swap_target $cell]
       if {![llength $masters]} continue
       replace_cell $cell [lindex $masters 1]
-      lappend swaps [list $name {*}$masters]
+      lappend swaps [list [[sta::sta_to_db_inst $cell] getName] {*}$masters]
       incr count
     }
     if {!$count} {
@@ -285,20 +301,38 @@ if {$step eq "slow"} {
     utl::info FLW 80 [format "round %d: %d of %d cells on paths under %.0f ps one flavour faster, setup at SS %.1f ps" \
       $round $count [dict size $cells] $setup_margin [worst max]]
   }
-  set file [open $::env(REPORTS_DIR)/5_5_setup_swaps.txt w]
+  set file [open $::env(SETUP_SWAPS) w]
   foreach entry $swaps {
-    puts $file [join $entry " "]
+    puts $file $entry
   }
   close $file
   utl::info FLW 82 [format "%d swaps, setup at SS %.1f ps" [llength $swaps] [worst max]]
+}
+
+# FAST SESSION
+if {$step eq "fast"} {
+  set file [open $::env(SETUP_SWAPS)]
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      utl::error FLW 95 "swap of $name from $from does not match the database"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    incr count
+  }
+  close $file
+  utl::info FLW 96 "$count swaps applied"
   write_db $::env(SETUP_OUTPUT)
-} else {
-  extract 5_5_setup_$step
+  extract 5_5_setup_fast
 }
 
 # TIMING AFTER THE STAGE
 # Faster cells and new buffers can take hold slack, so the fast session reads hold and the
-# electrical limits in both modes at FF and stops the stage on a miss.
+# electrical limits in both modes at FF, the swap session setup and the limits at SS, and either
+# stops the stage on a miss.
 foreach mode {func shift} {
   read_mode_sdc $mode load_parasitics
   report_timing_state "tuned $mode"
@@ -309,5 +343,8 @@ foreach mode {func shift} {
   utl::info FLW 91 "tuned $mode $corner: $violations slew, capacitance and fanout violations"
   if {$step eq "fast" && ([worst min] < 0 || $violations)} {
     utl::error FLW 83 [format "at FF in %s after the stage: hold %.1f ps, %d electrical violations" $mode [worst min] $violations]
+  }
+  if {$step eq "swap" && ([worst max] < 0 || $violations)} {
+    utl::error FLW 97 [format "at SS in %s after the stage: setup %.1f ps, %d electrical violations" $mode [worst max] $violations]
   }
 }

@@ -161,7 +161,7 @@ Python 3.11. `make images` also needs Debian's `xvfb` and ImageMagick.
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make selftest` | the reference model's encoder round trip and vector check |
 
-| `make bsp8-synth` ... `bsp8-final` | the derivative's flow stages under `build/bsp8/flow/`, from the sources that `make bsp8-source` patches into `build/bsp8/src/` |
+| `make bsp8-synth` ... `bsp8-closure`, `bsp8-setup`, `bsp8-final` | the derivative's flow stages under `build/bsp8/flow/`, from the sources that `make bsp8-source` patches into `build/bsp8/src/`; `bsp8-setup` is its own slew and setup repair after the base's closure |
 | `make bsp8-signoff`, `bsp8-release`, `bsp8-views` | the derivative's sign-off with every own check, its release bars and its views (macro `jilin_bsp8`) |
 | `make bsp8-skew`, `-lanes`, `-idle-power`, `-scan-sim`, `-xcheck`, `-xcheck-netlist`, `-floorplan-check`, `-images` | the derivative's own checks |
 | `make cases8`, `make selftest8` | the eight-lane cases in `tests/cases8/` and their self-check |
