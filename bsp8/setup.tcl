@@ -102,6 +102,7 @@ proc electrical_violations {} {
 # again, so the margin is wide. Nets driven by logic gates keep their drivers. Clock nets are the
 # tree's.
 set slew_limit 240
+set clone_count 0
 
 proc slew_nets {} {
   set_max_transition $::slew_limit [current_design]
@@ -146,9 +147,12 @@ proc split_net {net} {
     return {}
   }
 
+  # Plain numbered names, since a net named after a bus bit with a suffix (head[2]_split) stops
+  # OpenSTA's VCD reader.
   set input [lindex $inputs 0]
-  set clone [odb::dbInst_create $::block [$inst getMaster] [$inst getName]_split]
-  set output [odb::dbNet_create $::block [$net getName]_split]
+  set name slew_clone_[incr ::clone_count]
+  set clone [odb::dbInst_create $::block [$inst getMaster] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
   [$clone findITerm [[$driver getMTerm] getName]] connect $output
   set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]

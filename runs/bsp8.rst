@@ -88,17 +88,104 @@ and context windows of lanes 0 and 3::
 
 The stream input sits at the north edge between the two halves and keeps the
 write pointers of eight rings, two more than the base, and lanes 0 and 3 are
-the lanes farthest from their stream bank in the west half. The paths have not
-been traced beyond their endpoints yet. The closure's threshold swap had moved
-39,109 cells to slower flavours for leakage (1.874 to 0.665 mW at SS), so the
-first fix to try is a swap floor that keeps these paths' cells at their
-placement flavours, then setup repair on extracted parasitics before the FF
-session. The finish stage was running when this record was written, and
-sign-off has not been run on the derivative.
+the lanes farthest from their stream bank in the west half.
 
-The finish stage then wrote the final database and GDS. ``make -j2
+The finish stage then wrote a first final database and GDS. ``make -j2
 bsp8-final`` took 2:27:31 from the global-route database, with a peak of
-37.9 GB (``/usr/bin/time -v``). Three own checks ran on the final database:
+37.9 GB (``/usr/bin/time -v``).
+
+Slew and setup repair
+---------------------
+
+A sign-off run of ``signoff/jilin_bsp8.toml`` on that first final database
+(commit 8cb166c, 39:15 at ``-j 4``, 12.8 GB) failed two groups and passed every
+other, DRC, LVS, IR, coverage, mutants and the bench included::
+
+    FAIL  electrical   7 of 13 items passed, 541 s
+            fail slew/func/SS: 6 pins over; worst g_lane[2].u_lane/u_decoder/_7053_/A 0.3233 ns (at most 0.32)
+            fail slew/func/FF: 16 pins over; worst g_lane[2].u_lane/u_decoder/_7053_/A 0.3419 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 546 s
+            fail setup/func/SS: -0.022885 ns (at least 0), g_bank[1].u_stream_bank/ring_rd_ptr[6]$_SDFFE_PN0P_/QN
+            to u_stream_in/ring_wr_ptr[26]$_SDFFE_PN0P_/D; 43 of 35759 endpoints miss, by 0.3819 ns in all
+
+Its setup slack equals the closure report's to the tenth of a picosecond, and
+its slew figures equal the report's too, so the flow's extraction served for
+the repair.
+
+The setup miss came with the detailed route, which read -21.4 ps (TNS
+-110 ps) before the closure, against +12.1 ps estimated at global route. The
+closure's leakage swap held the worst slack at its floor but tripled the
+total. The worst path runs from stream bank 1's ring read pointer through the
+stream input's free-space compare back to its write pointer, across the centre
+of the die, and its slowest stages are RVT cells on long wires::
+
+     3   15.8  205.2  143.0  459.7 ^ g_bank[1].u_stream_bank/ring_rd_ptr[6]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+     2   13.2  178.8  148.1  607.9 v g_bank[1].u_stream_bank/_2399_/Y (INVx1_ASAP7_75t_R)
+     1    0.9   26.9  121.9  729.8 v u_stream_in/_2924_/Y (OA211x2_ASAP7_75t_R)
+
+Every pin over the slew limit hangs on one net, a placement buffer
+(``BUFx10_ASAP7_75t_SL``) in lane 2's decoder that drives 71 inputs over a box
+of 23 by 10 um. The closure repairs the electrical limits before its route of
+every net, and that route lengthened this net's wires. ``repair_design`` on
+the closed database reported the net and inserted nothing. A survey of the
+closed database found six buffer-driven nets of 50 to 108 loads above 256 ps
+at FF, so one net over the limit was not the whole risk.
+
+The derivative therefore has its own stage after the closure
+(``bsp8/setup.tcl``, ``make bsp8-setup``, variant ``tuned``), so that the
+base's closure script keeps its content:
+
+- Every signal net over 240 ps of slew at SS (three quarters of the limit)
+  whose driver is a buffer or an inverter gets a clone of its driver, which
+  takes the eastern half of the loads. 118 nets were over, 30 drivers were
+  cloned. The clones are legalized among locked cells, and every net is
+  routed again along its guides, as in the closure.
+- Every combinational cell on a path under +10 ps at SS then steps one flavour
+  faster (RVT to LVT, LVT to SLVT), with the timing recomputed in full. One
+  round moved 561 cells (258 RVT to LVT, 303 LVT to SLVT). The flavours share
+  footprints, so the swap needs no wires.
+- The fast session reads hold and the electrical limits at FF in both modes
+  and stops the stage on a miss.
+
+A first try routed only the changed nets against the old wires of the others.
+Like the closure's first try, its first pass reached 1,334,214 violations at
+30% and was stopped. Another try was killed for memory at 38.5 GB while a
+sign-off run shared the machine. The stage that stands routes every net and
+ran alone: seven passes from 37,447 violations to 0, peak 36.8 GB, and the
+stage and finish took 1:21:30 with a peak of 37.6 GB.
+
+Flow's view, extracted parasitics, functional mode (shift has no setup path
+within 4.9 ns of its period and the same hold figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure
+     - After the stage
+   * - setup at SS
+     - -22.9 ps, TNS -381.9 ps
+     - +10.4 ps, TNS 0
+   * - hold at SS
+     - +23.6 ps
+     - +23.5 ps
+   * - hold at FF
+     - +8.6 ps
+     - +7.4 ps
+   * - setup at FF
+     - +215.5 ps
+     - +213.7 ps
+   * - slew, capacitance, fanout violations
+     - 6 pins at SS
+     - 0 at SS and FF
+   * - cells (final database)
+     - 114,540
+     - 114,570
+   * - SLVT share
+     - 0.9%
+     - 1.2%
+
+The own checks on the final database of the stage:
 
 .. list-table::
    :header-rows: 1
@@ -106,16 +193,19 @@ bsp8-final`` took 2:27:31 from the global-route database, with a peak of
    * - Check
      - Result
    * - ``make bsp8-skew``
-     - passes: 55.4 ps at SS (mean 288.7 ps), 37.3 ps at FF (mean 174.5 ps),
-       over 11,705 registers; SRAM clock pins -6.2 to +18.8 ps at SS and
-       -21.0 to +26.6 ps at FF from the register mean
+     - passes: 54.2 ps at SS (mean 289.1 ps), 38.5 ps at FF (mean 174.9 ps),
+       over 11,705 registers; SRAM clock pins -6.4 to +19.1 ps at SS and
+       -21.2 to +25.0 ps at FF from the register mean
    * - ``make bsp8-vt``
-     - passes: SLVT 0.9% of 114,540 cells, LVT 29.9%
+     - passes: SLVT 1.2% of 114,570 cells, LVT 29.9%
    * - ``make bsp8-outline``
-     - passes: ratio 1.600, 14,480 um2 of cells, utilization 46.3%
-
-Idle power, scan shift, the four-state netlist check and the sign-off command
-have not been run on it.
+     - passes: ratio 1.600, 14,484 um2 of cells, utilization 46.3%
+   * - ``make bsp8-lanes``
+     - 75.5% of 95,409 lane cells in their own tile
+   * - ``make bsp8-floorplan-check``
+     - passes on the placed database (44.3%, sixteen chains)
+   * - ``make bsp8-xcheck``
+     - passes (``reset_min`` and ``regs`` on the patched RTL)
 
 Time and peak memory
 --------------------
