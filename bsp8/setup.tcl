@@ -263,13 +263,13 @@ if {$step eq "route"} {
   remove_fillers
   if {![repair_slew]} {
     file copy -force $::env(SETUP_INPUT) $::env(SETUP_OUTPUT)
-    return
+    exit
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
   write_db $::env(SETUP_OUTPUT)
-  return
+  exit
 }
 
 # SWAP SESSION

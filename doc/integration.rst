@@ -602,8 +602,8 @@ base's, so the port timing windows, the reset sequence and the
 of the six-lane base only. The derivative has the base's arbitration (a refill
 wins over a DMA write) and no ``PROFILE`` bit, and reads ``ID`` 0x4253_3801.
 
-It is not signed off, and no hand-off views of it have been released. What is
-known from its first layout pass (run record Derivative jilin_bsp8):
+Its figures come from the sign-off run of release 1.1 (run record Derivative
+jilin_bsp8):
 
 .. list-table::
    :header-rows: 1
@@ -625,9 +625,14 @@ known from its first layout pass (run record Derivative jilin_bsp8):
    * - Straps
      - the base's grid: M9 and M8 at 10.8 um pitch, M5 straps, M1 and M2 rails
    * - Static IR drop
-     - not yet run; target within 3% with 18 mW of SRAM load
+     - @@IR with 3 mW a stream bank and 1.5 mW a context bank (18 mW of SRAM
+       load), within 3% a rail
    * - Clock insertion delay
-     - not yet measured on a final database
+     - mean register arrival after the ``clk`` pin @@INS; the top's clock
+       must reach ``clk`` earlier than its own registers by that mean
+   * - SRAM clock pins
+     - -6.4 to +19.1 ps at SS and -21.2 to +25.0 ps at FF from the register
+       mean
    * - Scan
      - 16 chains on the base's scan ports, twelve of 778 flops and four of
        592 or 593

@@ -133,79 +133,47 @@ at FF, so one net over the limit was not the whole risk.
 
 The derivative therefore has its own stage after the closure
 (``bsp8/setup.tcl``, ``make bsp8-setup``, variant ``tuned``), so that the
-base's closure script keeps its content:
+base's closure script keeps its content. It runs in three sessions:
 
-- Every signal net over 240 ps of slew at SS (three quarters of the limit)
-  whose driver is a buffer or an inverter gets a clone of its driver, which
-  takes the eastern half of the loads. 118 nets were over, 30 drivers were
-  cloned. The clones are legalized among locked cells, and every net is
-  routed again along its guides, as in the closure.
-- Every combinational cell on a path under +10 ps at SS then steps one flavour
-  faster (RVT to LVT, LVT to SLVT), with the timing recomputed in full. One
-  round moved 561 cells (258 RVT to LVT, 303 LVT to SLVT). The flavours share
-  footprints, so the swap needs no wires.
-- The fast session reads hold and the electrical limits at FF in both modes
-  and stops the stage on a miss.
+- Route, at SS: every signal net over 240 ps of slew (three quarters of the
+  limit) whose driver is a buffer or an inverter gets a clone of its driver,
+  which takes the eastern half of the loads. The clones are legalized among
+  locked cells, and every net is routed again along its guides, as in the
+  closure.
+- Swap, at SS: every combinational cell on a path under +10 ps steps one
+  flavour faster (RVT to LVT, LVT to SLVT), with the timing recomputed in full
+  after each round. The flavours share footprints, so the swap needs no
+  wires. The session writes the list and stops on any setup or electrical miss
+  at SS.
+- Fast, at FF: the list is applied to the routed database, which is written
+  before it is extracted, and hold and the electrical limits are read in both
+  modes. A miss stops the stage.
 
-A first try routed only the changed nets against the old wires of the others.
-Like the closure's first try, its first pass reached 1,334,214 violations at
-30% and was stopped. Another try was killed for memory at 38.5 GB while a
-sign-off run shared the machine. The stage that stands routes every net and
-ran alone: seven passes from 37,447 violations to 0, peak 36.8 GB, and the
-stage and finish took 1:21:30 with a peak of 37.6 GB.
+The stage took four tries:
 
-Flow's view, extracted parasitics, functional mode (shift has no setup path
-within 4.9 ns of its period and the same hold figures):
+- The first routed only the changed nets against the old wires of the others.
+  As in the closure's own first try, the route's first pass reached 1,334,214
+  violations at 30%, and it was stopped. A second try was killed for memory at
+  38.5 GB while a sign-off run shared the machine.
+- The third routed every net in one session with the swap and met timing and
+  the electrical limits (+10.4 ps at SS, hold +7.4 ps at FF), but sign-off
+  failed DRC and LVS on it: 26,538 ``V1.M2.EN.2``, 2,502 ``M3.S.6``, 391
+  ``M2.S.6``, 17 ``V1.S.3`` and a few ``M2.S.2`` and ``M4.S.2`` errors, classes
+  that the stock blocks and the first final database do not have, and 13 wire
+  ends of the database missing from the GDS. The session had extracted the
+  routed database before writing it. Extraction rewrites the wires in memory
+  and dropped the router's patches (196,278 ``RECT`` patches in the closure's
+  DEF, none in this one), and left short wire end stubs that the stream
+  reader cut 6 nm short (``Joining path ... because of short-edged begin or
+  end segments``, 14 times). Its idle-power check also stopped, because
+  OpenSTA's VCD reader fails on a net named ``g_lane[6].u_lane/head[2]_split``.
+- The fourth, at commit 41d8ad2, writes the routed database before any
+  extraction, applies the swap list to it in the fast session, names the
+  clones by number, and streams the GDS again from a DEF without such stubs
+  (``bsp8/def_stubs.py``). The final rule fails if the stream reader still
+  joins a path, and that test fails on the third try's merge log.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Closure
-     - After the stage
-   * - setup at SS
-     - -22.9 ps, TNS -381.9 ps
-     - +10.4 ps, TNS 0
-   * - hold at SS
-     - +23.6 ps
-     - +23.5 ps
-   * - hold at FF
-     - +8.6 ps
-     - +7.4 ps
-   * - setup at FF
-     - +215.5 ps
-     - +213.7 ps
-   * - slew, capacitance, fanout violations
-     - 6 pins at SS
-     - 0 at SS and FF
-   * - cells (final database)
-     - 114,540
-     - 114,570
-   * - SLVT share
-     - 0.9%
-     - 1.2%
-
-The own checks on the final database of the stage:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - ``make bsp8-skew``
-     - passes: 54.2 ps at SS (mean 289.1 ps), 38.5 ps at FF (mean 174.9 ps),
-       over 11,705 registers; SRAM clock pins -6.4 to +19.1 ps at SS and
-       -21.2 to +25.0 ps at FF from the register mean
-   * - ``make bsp8-vt``
-     - passes: SLVT 1.2% of 114,570 cells, LVT 29.9%
-   * - ``make bsp8-outline``
-     - passes: ratio 1.600, 14,484 um2 of cells, utilization 46.3%
-   * - ``make bsp8-lanes``
-     - 75.5% of 95,409 lane cells in their own tile
-   * - ``make bsp8-floorplan-check``
-     - passes on the placed database (44.3%, sixteen chains)
-   * - ``make bsp8-xcheck``
-     - passes (``reset_min`` and ``regs`` on the patched RTL)
+RESULTS_OF_FOURTH_TRY
 
 Time and peak memory
 --------------------
