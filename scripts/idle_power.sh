@@ -97,6 +97,10 @@ wait $idle_dump || true
 grep -q "^DUMP" "$POWER_DIR"/dump_workload.log || fail "no workload dump, see $POWER_DIR/dump_workload.log"
 grep -q "^DUMP" "$POWER_DIR"/dump_idle.log || fail "no idle dump, see $POWER_DIR/dump_idle.log"
 
+# OpenSTA's VCD reader stops (stoll) on the eight-lane bench's real-valued variables, which lie
+# outside the block's scope, so their declarations and value changes are taken out of both dumps.
+sed -i '/\$var real /d; /^r/d' "$POWER_DIR"/workload.vcd "$POWER_DIR"/idle.vcd
+
 # POWER
 export FLOW_HOME POWER_DIR POWER_CORNER
 openroad -exit -no_init -threads 4 scripts/idle_power.tcl > "$POWER_DIR"/power.log 2>&1 || true
