@@ -625,11 +625,14 @@ jilin_bsp8):
    * - Straps
      - the base's grid: M9 and M8 at 10.8 um pitch, M5 straps, M1 and M2 rails
    * - Static IR drop
-     - @@IR with 3 mW a stream bank and 1.5 mW a context bank (18 mW of SRAM
-       load), within 3% a rail
+     - 2.71% on VSS and 2.38% on VDD at the bumps, with 3 mW a stream bank
+       and 1.5 mW a context bank (18 mW of SRAM load), which leaves the top
+       0.29% of the 3% budget on VSS
    * - Clock insertion delay
-     - mean register arrival after the ``clk`` pin @@INS; the top's clock
-       must reach ``clk`` earlier than its own registers by that mean
+     - mean register arrival after the ``clk`` pin of 289.0 ps at SS,
+       215.0 ps at TT and 174.9 ps at FF (``lite_clk`` registers 313.2,
+       228.0 and 181.7 ps), from sign-off; the top's clock must reach
+       ``clk`` earlier than its own registers by that mean
    * - SRAM clock pins
      - -6.4 to +19.1 ps at SS and -21.2 to +25.0 ps at FF from the register
        mean
@@ -639,6 +642,12 @@ jilin_bsp8):
    * - Longest DMA write wait
      - 8 cycles on the eight-lane workload (6 on the base); 184 cycles when
        the four lanes of a bank drop 46 words each at one ``LANE_START``
+
+The hand-off views are those of the base (GDS, LEF, Liberty at SS, TT and
+FF, netlists, SPEF per corner, SDC per mode, pin order), written by
+``make bsp8-views`` with the macro, cell and module name ``jilin_bsp8`` in
+every file and file name, so that both macros can sit in one SoC. Hold at FF
+inside the derivative is +7.4 ps, 1.1 ps less than the base's.
 
 The DMA owner must allow for the second figure. A ``LANE_START`` that makes
 the lanes of a bank drop the rest of their substreams holds writes to that

@@ -1,12 +1,17 @@
-Derivative jilin_bsp8: first pass from an empty build
-=====================================================
+Derivative jilin_bsp8: build, repair and sign-off
+=================================================
 
 The eight-lane derivative was built with ``make -j2`` in a fresh checkout whose
 ``build/`` was empty: ``make -j2 bsp8-grt`` at commit cce253c, judged at
 global route, then ``make -j2 bsp8-final`` over the same build. The flow ran
 at 8 threads, alone on the machine during the detailed routes. The run passed
 the base floorplan point where ``make -j2`` used to stop (the ORFS sub-make now
-runs with ``-j1``).
+runs with ``-j1``). The same build folder then took the derivative's own setup
+stage, the final database and the sign-off, at the commits named below. A
+second checkout of 8cb166c with an empty ``build/`` gave floorplan, placed,
+clock-tree and global-route databases with the same SHA-256 as the first
+build, and a synthesis netlist that differs only in the source paths of its
+attributes. It was not taken past the global route.
 
 Outline
 -------
@@ -167,13 +172,140 @@ The stage took four tries:
   reader cut 6 nm short (``Joining path ... because of short-edged begin or
   end segments``, 14 times). Its idle-power check also stopped, because
   OpenSTA's VCD reader fails on a net named ``g_lane[6].u_lane/head[2]_split``.
-- The fourth, at commit 41d8ad2, writes the routed database before any
-  extraction, applies the swap list to it in the fast session, names the
-  clones by number, and streams the GDS again from a DEF without such stubs
-  (``bsp8/def_stubs.py``). The final rule fails if the stream reader still
-  joins a path, and that test fails on the third try's merge log.
+- The fourth writes the routed database before any extraction, applies the
+  swap list to it in the fast session, names the clones by number, and
+  streams the GDS again from a DEF without such stubs (``bsp8/def_stubs.py``).
+  The final rule fails if the stream reader still joins a path, and that test
+  fails on the third try's merge log (14 joined paths). Its route session ran
+  at commit 41d8ad2 and wrote its database, then stopped on a ``return``
+  outside a procedure. Commit 32e226b ends the session with ``exit`` and
+  changes nothing else, and the swap and fast sessions and the final rule ran
+  from it by the make rule's commands on that database, so the route was not
+  run a fifth time.
 
-RESULTS_OF_FOURTH_TRY
+Flow's view of the fourth try, extracted parasitics, functional mode (shift
+has the same hold figures and no setup path within 4.9 ns of its period):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure
+     - After the stage
+   * - setup at SS
+     - -22.9 ps, TNS -381.9 ps
+     - +10.4 ps, TNS 0
+   * - setup at FF
+     - +215.5 ps
+     - +213.7 ps
+   * - hold at SS
+     - +23.6 ps
+     - +23.5 ps
+   * - hold at FF
+     - +8.6 ps
+     - +7.4 ps
+   * - slew, capacitance, fanout violations
+     - 6 pins at SS
+     - 0 at SS and FF
+   * - cells of the final database
+     - 114,540
+     - 114,570 (30 clones)
+   * - flavour swaps
+     -
+     - 561 (258 RVT to LVT, 303 LVT to SLVT)
+   * - router patches in the DEF
+     - 196,278
+     - 196,949
+   * - wire end stubs removed before streaming
+     -
+     - 0
+
+The route of the route session went from 37,447 violations after the first
+pass to 0 in seven passes (58:44, peak 36.7 GB). The third and fourth tries
+gave the same figures in every digit.
+
+Own checks on the final database (commit 32e226b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make bsp8-skew``
+     - passes: 54.2 ps at SS (mean 289.1 ps), 38.5 ps at FF (mean 174.9 ps),
+       over 11,705 registers; SRAM clock pins -6.4 to +19.1 ps at SS and
+       -21.2 to +25.0 ps at FF from the register mean
+   * - ``make bsp8-vt``
+     - passes: SLVT 1.2% of 114,570 cells, LVT 29.9%
+   * - ``make bsp8-outline``
+     - passes: ratio 1.600, 14,484 um2 of cells, utilization 46.3%
+   * - ``make bsp8-lanes``
+     - 75.5% of 95,389 lane cells in their own tile
+   * - ``make bsp8-floorplan-check``
+     - passes on the placed database (44.3%, sixteen chains)
+   * - ``make bsp8-xcheck``
+     - passes (``reset_min`` and ``regs`` on the patched RTL)
+   * - ``make bsp8-idle-power``
+     - passes: 1.741 mW idle against 22.822 mW over the eight-lane workload
+       (standard cells, SS, extracted), 7.6%, 99.7% of pins annotated, after
+       ``scripts/idle_power.sh`` took the bench's real-valued variables out
+       of the dumps (OpenSTA's VCD reader stopped on them with ``stoll``)
+   * - ``make bsp8-scan-sim``
+     - passes: 16 of 16 chains, twelve of 778 flops and four of 592 or 593
+   * - ``make bsp8-xcheck-netlist``
+     - passes: ``reset_min``, ``regs``, ``reset_core``, ``reset_lite``
+   * - ``make bsp8-views``
+     - written: GDS, LEF, Liberty SS, TT and FF, netlists, SPEF per corner,
+       SDC per mode, pin order (555 rows), every one named ``jilin_bsp8``
+   * - ``make bsp8-views-compare``
+     - not run: the base's views were not rebuilt on this machine
+
+Sign-off
+--------
+
+``signoff run signoff/jilin_bsp8.toml --record -j 10`` on the final database
+of commit 32e226b, in the build folder of this run, took 18:29 with a peak of
+10.7 GB and ended::
+
+    PASS  lvs          7 of 7 items passed, 388 s
+    PASS  electrical   13 of 13 items passed, 409 s
+    PASS  slack        36 of 36 items passed, 413 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS jilin_bsp8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+   * - setup, functional
+     - +10.4 ps SS, +170.0 ps TT, +234.8 ps FF
+   * - hold, both modes
+     - +23.5 ps SS, +17.5 ps TT, +7.4 ps FF
+   * - static IR drop at the bumps
+     - 2.71% VSS, 2.38% VDD
+   * - DRC
+     - no class beyond a stock block's, on 89 of the die's 442 windows
+       (18,623 markers in 17 stock classes)
+   * - LVS and GDS against the database
+     - pass, no wire or cell missing
+   * - workload power at SS
+     - 56.61 mW, 100% of 424,165 pins annotated
+   * - mean register clock arrival after ``clk``
+     - ``clk`` 289.0 ps SS, 215.0 ps TT, 174.9 ps FF; ``lite_clk`` 313.2,
+       228.0 and 181.7 ps
+
+The worst setup path moved to lane 6's decoder
+(``g_lane[6].u_lane/u_window/decode_value[4]`` to
+``u_decoder/held_offset[7]``). The sign-off figures equal the flow's to the
+tenth of a picosecond at SS and FF.
+
+Release run
+-----------
+
+``make bsp8-release`` (``signoff run signoff/jilin_bsp8.toml --release -j 5``)
+was started on the same database after the recorded run. Its result is not in
+this record yet.
 
 Time and peak memory
 --------------------
@@ -217,13 +349,25 @@ written, since those logs carry no elapsed line.
    * - closure report at SS
      - 3:48
      - not logged
+   * - setup stage, route session (clones, route of every net)
+     - about 1:05
+     - 36.7 (detailed router's own figure)
+   * - setup stage, swap and fast sessions, finish and GDS
+     - 13:52
+     - 4.1
+   * - sign-off with ``--record``, ``-j 10``
+     - 18:29
+     - 10.7
+   * - own checks and views, one at a time beside the sign-off run
+     - each logged in its own run folder
+     - 3.1
 
 Release 1.0 untouched
 ---------------------
 
 The base's and revisions' stage stamps were computed from a checkout of the
-release commit 9c21a20 and of each derivative commit (cce253c, c7c46fa) into
-the same folder, with no flow run (``make FLOW_WORK=DIR DIR/stamps/final`` and
+release commit 9c21a20 and of the derivative commits cce253c, c7c46fa,
+9e08f2a and 201dd9b into the same folder, with no flow run (``make FLOW_WORK=DIR DIR/stamps/final`` and
 the same for ``eco1-final`` and ``eco2-final``). All fourteen stamps, from
 ``synth`` to ``eco2-final``, are equal, so ``make final``, ``make eco1`` and
 ``make eco2`` rebuild the released databases from unchanged inputs. A rebuild

@@ -38,15 +38,14 @@ figure below comes from that run, and its record is `runs/release.rst`.
   included.
 
 The eight-lane derivative `jilin_bsp8` (same RTL at `LANES = 8`, ten SRAMs,
-its own outline of 256.608 by 160.38 um) is not signed off and release 1.1
-has not been made. Its first pass from an empty build reached a detailed
-route with no violations and through the post-route closure (commit
-cce253c, `runs/bsp8.rst`): hold is met at SS and FF in both modes, but setup
-at SS reads -22.9 ps in the flow's view on the stream input's ring write
-pointers and in lanes 0 and 3, and idle power read 15.2% on the clock-tree
-database. Its setup repair, sign-off and views
-are the next work. Release 1.0 is untouched: every stage stamp of the base
-and both revisions is equal at 9c21a20 and after the derivative's commits.
+its own outline of 256.608 by 160.38 um) is signed off: SIGNOFF PASS with
+`--record` on the final database of commit 32e226b (setup +10.4 ps at SS,
+hold +7.4 ps at FF, IR 2.71%). The run under the release bars had not
+ended when this was written, and release 1.1 is not yet declared. Every own
+script passes on it, idle power at 7.6% of the workload's included. Its build began in an empty build folder, and the record of
+its run, its setup repair and its sign-off is `runs/bsp8.rst`. Release 1.0 is
+untouched: every stage stamp of the base and both revisions is equal at
+9c21a20 and at 201dd9b.
 
 ![Derivative placement by lane](runs/bsp8/lanes.png)
 
@@ -57,33 +56,34 @@ its congestion map).
 
 ## Targets and measured results
 
-Figures are from the release run at commit 9c21a20 (`runs/release.rst`,
-`runs/signoff.csv`). The
+Figures of the base and revisions are from the release run at commit 9c21a20
+(`runs/release.rst`, `runs/signoff.csv`), those of jilin_bsp8 from its
+sign-off at 32e226b (`runs/bsp8.rst`). The
 SRAMs have typical-only timing views, derated by 10%, so every figure that
 rests on them is an estimate. Setup is the worst functional path and hold the
 worst of both modes.
 
-| Target | Specification | Base | eco1 | eco2 | jilin_bsp8 (first pass, open) |
+| Target | Specification | Base | eco1 | eco2 | jilin_bsp8 (32e226b, runs/bsp8.rst) |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, release bars | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) | not run: closure unfinished |
-| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps | -22.9 SS, +215.5 FF ps after closure, flow's view (runs/bsp8.rst, cce253c) |
-| Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps | +23.6 SS, +8.6 FF ps after closure, flow's view |
-| Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps | 55.4 SS, 37.3 FF ps on the final database (1bcb950 checks, cce253c layout) |
-| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | pass | pass | not run |
-| Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 | same (frozen) | same (frozen) | 256.608 x 160.38 um, 41,155 um2, 46.3% on the final database |
-| Static IR drop | within 3% per rail | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | not run |
-| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | pass | every item passes | not run |
-| DRC, LVS | no class beyond a stock block's | pass (69 of 345 windows) | pass | pass | detailed route 0 violations; sign-off not run |
-| SLVT share | at most 32% | 5.5% | 5.5% | 5.5% | 0.9% on the final database |
-| Idle power | within 15% of workload | 9.9% at SS | 9.9% at SS | 9.9% at SS | 15.2% on the clock-tree database, estimates (miss) |
-| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% | 86.8% | 84.6% over 33,423 cycles, over 4 bins a cycle (c7c46fa) |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; mutants 100%, control 95% (temporary configuration, before signoff/jilin_bsp8.toml) |
-| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 on the clock-tree database |
-| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL pass; netlist pass on the clock-tree database |
+| Sign-off | SIGNOFF PASS, release bars | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS with `--record` (32e226b); release bars not yet read |
+| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps | +10.4 SS, +170.0 TT, +234.8 FF ps |
+| Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps | +23.5 SS, +17.5 TT, +7.4 FF ps |
+| Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps | 54.2 SS, 38.5 FF ps; SRAM pins -21.2 to +25.0 ps from the mean |
+| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | pass | pass | sdc, constrained, clocks, exceptions pass |
+| Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 | same (frozen) | same (frozen) | 256.608 x 160.38 um, 41,155 um2, 46.3% utilization |
+| Static IR drop | within 3% per rail | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.71% VSS, 2.38% VDD |
+| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | pass | every item passes | every item passes |
+| DRC, LVS | no class beyond a stock block's | pass (69 of 345 windows) | pass | pass | pass (89 of 442 windows) |
+| SLVT share | at most 32% | 5.5% | 5.5% | 5.5% | 1.2% |
+| Idle power | within 15% of workload | 9.9% at SS | 9.9% at SS | 9.9% at SS | 7.6% at SS, extracted parasitics |
+| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% | 86.8% | 84.6% over 33,423 cycles, over 4 bins a cycle |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; mutants 100%, control 95% |
+| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
+| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass |
 | ECO instances | at most 400 | | 149 (none moved) | 33 | |
 | Longest refill wait | 2 cycles (eco2) | | | 2 cycles (workload and write priority test) | |
 | Longest DMA write wait | measured (derivative) | 6 cycles (workload) | | | 8 cycles workload, 184 cycles four-start test |
-| Cells | about 50,000 planned | 88,854 synthesized, 89,016 placed | 87,808 synthesized, 89,165 placed | 88,534 synthesized | 114,596 synthesized, 228,000 planned |
+| Cells | about 50,000 planned | 88,854 synthesized, 89,016 placed | 87,808 synthesized, 89,165 placed | 88,534 synthesized | 114,596 synthesized, 114,570 final; 228,000 planned |
 
 Views of each revision are written by `make views` (GDS, LEF, Liberty for SS,
 TT and FF, both netlists, SPEF per corner, SDC per mode, pin order). The pin
@@ -121,20 +121,32 @@ order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
   15 GB, so on a 47 GB machine a route fits beside one sign-off run only, and
   three sign-off runs at once were killed (`runs/release.rst`).
 - The floorplan check traces chains only on the placed database.
-- jilin_bsp8: setup at SS -22.9 ps after the closure, in the flow's view, on
-  the stream input's ring write pointers and in lanes 0 and 3. The derivative
-  also carries the base's 60 ps range update margin for eco1, which it does
-  not need; those paths are not among the failing ones.
-- jilin_bsp8: idle power 15.2% of the workload's on the clock-tree database
-  with placement estimates, above the 15% target; not yet measured on
-  extracted parasitics.
+- jilin_bsp8: the base's closure leaves it 22.9 ps short at SS and one net
+  over the slew limit, so the derivative has an own stage after the closure
+  (`bsp8/setup.tcl`) that clones 30 high-fanout buffers, routes every net a
+  second time (about an hour at 37 GB, alone on the machine) and swaps 561
+  cells to a faster flavour. It also carries the base's 60 ps range update
+  margin for eco1, which it does not need.
+- jilin_bsp8: its build folder began empty at cce253c, and the stages up to
+  the closure ran there. Later commits left their stamps equal. The setup
+  stage's route session ran at 41d8ad2 and stopped after writing its database
+  on a Tcl error that 32e226b fixes, and the rest of the stage and the finish
+  ran at 32e226b on that database (`runs/bsp8.rst`). A second empty build at
+  8cb166c gave bit-identical databases up to the global route and was not
+  taken further.
+- jilin_bsp8: its views were not compared with the base's
+  (`make bsp8-views-compare`), because the base's views were not rebuilt on
+  this machine.
+- The derivative's setup stage repeats the closure's retry of pins without
+  access, because the base's closure script must keep its content.
+- jilin_bsp8: the idle-power check takes the bench's real-valued variables
+  out of its dumps, since OpenSTA's VCD reader stops on them. The base's
+  idle power was not measured again with that script.
 - jilin_bsp8: a `LANE_START` that makes four lanes of a bank drop the rest of
   their substreams holds DMA writes to that bank for the whole drop (184
   cycles in the four-start test), because the derivative keeps the base's
   arbitration (design review D11).
 - jilin_bsp8: twelve scan chains of 778 flops and four of 592 or 593.
-- jilin_bsp8: its sign-off configuration has not been run beyond lock,
-  design and bench; coverage and mutants ran on a temporary configuration.
 - The eight-lane bench reads each case twice (from `tests/cases` and then
   from `tests/cases8`), because the ECO patches fix the lines that build the
   case path, so every eight-lane case shares a name with a six-lane one.
