@@ -602,8 +602,8 @@ base's, so the port timing windows, the reset sequence and the
 of the six-lane base only. The derivative has the base's arbitration (a refill
 wins over a DMA write) and no ``PROFILE`` bit, and reads ``ID`` 0x4253_3801.
 
-Its figures come from the sign-off run of release 1.1 (run record Derivative
-jilin_bsp8):
+It is released as release 1.1. Its figures come from the sign-off run of that
+release (run record Derivative jilin_bsp8):
 
 .. list-table::
    :header-rows: 1

@@ -304,8 +304,16 @@ Release run
 -----------
 
 ``make bsp8-release`` (``signoff run signoff/jilin_bsp8.toml --release -j 5``)
-was started on the same database after the recorded run. Its result is not in
-this record yet.
+ran on the same database after the recorded run, in 31:44 with a peak of
+12.4 GB, and compared the figures with ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 1838 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS jilin_bsp8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is the derivative's final database and views from this run.
+Not done for it: a rebuild of the derivative from an empty folder at the last
+commit, and the pin comparison of its views with the base's.
 
 Time and peak memory
 --------------------

@@ -40,8 +40,10 @@ figure below comes from that run, and its record is `runs/release.rst`.
 The eight-lane derivative `jilin_bsp8` (same RTL at `LANES = 8`, ten SRAMs,
 its own outline of 256.608 by 160.38 um) is signed off: SIGNOFF PASS with
 `--record` on the final database of commit 32e226b (setup +10.4 ps at SS,
-hold +7.4 ps at FF, IR 2.71%). The run under the release bars had not
-ended when this was written, and release 1.1 is not yet declared. Every own
+hold +7.4 ps at FF, IR 2.71%), and SIGNOFF PASS again under the release
+bars (`signoff run ... --release`, record compared). Release 1.1 is that
+database, whose layout comes from commit 32e226b and whose records are in
+the commit that declares it. Every own
 script passes on it, idle power at 7.6% of the workload's included. Its build began in an empty build folder, and the record of
 its run, its setup repair and its sign-off is `runs/bsp8.rst`. Release 1.0 is
 untouched: every stage stamp of the base and both revisions is equal at
@@ -65,7 +67,7 @@ worst of both modes.
 
 | Target | Specification | Base | eco1 | eco2 | jilin_bsp8 (32e226b, runs/bsp8.rst) |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, release bars | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS with `--record` (32e226b); release bars not yet read |
+| Sign-off | SIGNOFF PASS, release bars | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 32e226b layout) |
 | Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps | +10.4 SS, +170.0 TT, +234.8 FF ps |
 | Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps | +23.5 SS, +17.5 TT, +7.4 FF ps |
 | Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps | 54.2 SS, 38.5 FF ps; SRAM pins -21.2 to +25.0 ps from the mean |
