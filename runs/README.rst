@@ -227,3 +227,13 @@ specification's uncertainty. Records of the runs are beside this file.
      - 0 after detailed route and after closure
      - 13,855 at placement
      - bsp8.rst
+   * - jilin_bsp8 setup stage, sign-off and release 1.1
+     - 32e226b
+     - sign-off (``--record``, then ``--release``)
+     - +10.4 (SS)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 (DRC beyond stock, 89 of 442 windows)
+     - 14,484
+     - bsp8.rst
