@@ -46,12 +46,6 @@ what = "unread_input"
 names = ["iss_data[40]", "iss_data[41]", "iss_data[42]", "iss_data[43]", "iss_data[44]", "iss_data[45]", "iss_data[46]", "iss_data[47]", "iss_data[48]", "iss_data[49]", "iss_data[50]", "iss_data[51]"]
 reason = "operation bits 51 to 40 carry no operand"
 
-# Outline from the derivative's first synthesis: 256.608 x 160.38 um
-[[goal]]
-figure = "die_area_um2"
-min = 41154
-max = 41156
-
 # Flip-chip micro-bumps at the base's pitch of 43.2 um and pad size, in a checkerboard of 6 by 4
 # over the outline. Every bump feeds its two M9 straps at three points 6 um apart along them.
 [power]
