@@ -319,3 +319,4 @@ eco2-refill-wait:
 include eco/eco.mk
 include bsp8/bsp8.mk
 include bsp8/checks.mk
+include bsp8/eco.mk
