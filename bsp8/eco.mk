@@ -107,5 +107,50 @@ endef
 
 $(foreach eco,$(BSP8_ECOS),$(eval $(call bsp8_eco_rules,$(eco))))
 
+# CHECKS, SIGN-OFF, RELEASE AND VIEWS
+# The derivative's check rules, pointed at the revision's database, patched sources and eight-lane
+# bench and cases. eco2 also has its refill-wait check.
+BSP8_ECO_CHECKS = skew vt outline idle-power xcheck scan-sim xcheck-netlist
+BSP8_ECO_CHECKS_eco2 = refill-wait
+bsp8_eco_checks = $(MAKE) BSP8_ROUTED_DB=build/bsp8/$(1)/final.odb BSP8_SCAN_DB=build/bsp8/$(1)/final.odb \
+	BSP8_XCHECK_DB=build/bsp8/$(1)/final.odb BSP8_POWER_DB=build/bsp8/$(1)/final.odb BSP8_CHECKS_DIR=build/bsp8/$(1) \
+	BSP8_SOURCE=build/bsp8/$(1)/src BSP8_BENCH=build/bsp8/$(1)/src/tb/jilin_bsp_tb.sv \
+	BSP8_BENCH_DEFINES='-DBSP_LANES=8 -DBSP_TOP=$(BSP8_NAME) -DBSP_CASES="build/bsp8/$(1)/src/tests/cases8"'
+
+define bsp8_eco_signoff_rules
+.PHONY: $(foreach check,$(BSP8_ECO_CHECKS),bsp8-$(1)-$(check)) bsp8-$(1)-signoff bsp8-$(1)-release bsp8-$(1)-views
+
+$(foreach check,$(BSP8_ECO_CHECKS),bsp8-$(1)-$(check)): bsp8-$(1)-%: build/bsp8/$(1)/final.odb
+	$(call bsp8_eco_checks,$(1)) bsp8-$$*
+
+bsp8-$(1)-signoff: build/bsp8/$(1)/final.odb
+	status=0; \
+	signoff run signoff/$(BSP8_NAME)_$(1).toml --record -j $(SIGNOFF_JOBS) > build/bsp8/$(1)/signoff.log 2>&1 || status=1; \
+	for check in $(BSP8_ECO_CHECKS) $(BSP8_ECO_CHECKS_$(1)); do $(MAKE) bsp8-$(1)-$$$$check || status=1; done; \
+	cat build/bsp8/$(1)/signoff.log; \
+	exit $$$$status
+
+bsp8-$(1)-release:
+	mkdir -p $(RELEASE_DIR)
+	status=0; \
+	signoff run signoff/$(BSP8_NAME)_$(1).toml --release -j $(RELEASE_JOBS) --out $(RELEASE_DIR)/$(BSP8_NAME)_$(1) \
+	  > $(RELEASE_DIR)/$(BSP8_NAME)_$(1).log 2>&1 || status=1; \
+	tail -n 1 $(RELEASE_DIR)/$(BSP8_NAME)_$(1).log; \
+	exit $$$$status
+
+# Every view and file keeps the macro name jilin_bsp8.
+bsp8-$(1)-views: build/bsp8/$(1)/final.odb
+	$(MAKE) bsp8-views BSP8_VIEWS_DB=build/bsp8/$(1)/final.odb BSP8_VIEWS_GDS=build/bsp8/$(1)/final.gds \
+	  BSP8_VIEWS_DIR=build/bsp8/$(1)/views
+endef
+
+$(foreach eco,$(BSP8_ECOS),$(eval $(call bsp8_eco_signoff_rules,$(eco))))
+
+# The revisions share the derivative's outline, so their pin order and LEF pins must equal its own.
+.PHONY: bsp8-eco-views-compare
+bsp8-eco-views-compare:
+	BASE_DESIGN_NAME=$(BSP8_NAME) DESIGN_NAME=$(BSP8_NAME) tclsh scripts/compare_pins.tcl $(BSP8_VIEWS_DIR) \
+	  $(foreach eco,$(BSP8_ECOS),build/bsp8/$(eco)/views)
+
 # Cases, bench and checks that only one revision has
 include $(wildcard $(foreach eco,$(BSP8_ECOS),bsp8/$(eco)/rules.mk))
