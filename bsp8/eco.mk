@@ -41,9 +41,9 @@ bsp8_eco_logs = $(call bsp8_eco_home,$(1))/logs/asap7/jilin_bsp8/$(2)
 bsp8_eco_stamps = build/bsp8/$(1)/stamps
 bsp8_eco_orfs = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/bsp8/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(call bsp8_eco_home,$(1)) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(BSP8_ECO_THREADS)
-bsp8_eco_session = $(call bsp8_eco_orfs,$(1)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/eco/$(1)/eco.tcl \
-	RANGE_UPDATE_MARGIN=0 ECO_NETLIST=$(abspath build/bsp8/$(1)/stage_names.v) \
-	ECO_CHANGES=$(call bsp8_eco_results,$(1),$(1))/eco_changes.txt
+bsp8_eco_run = $(call bsp8_eco_orfs,$(1)) FLOW_VARIANT=$(1) run RANGE_UPDATE_MARGIN=0 \
+	ECO_NETLIST=$(abspath build/bsp8/$(1)/stage_names.v) ECO_CHANGES=$(call bsp8_eco_results,$(1),$(1))/eco_changes.txt
+bsp8_eco_session = $(call bsp8_eco_run,$(1)) RUN_SCRIPT=$(CURDIR)/eco/$(1)/eco.tcl
 
 # bsp8_eco_stamp(revision, stage, earlier stage or empty, inputs)
 define bsp8_eco_stamp
@@ -56,13 +56,14 @@ endef
 # RULES OF ONE REVISION
 # synth.v is the patched RTL synthesized like the derivative, for the equivalence check and the
 # names of the new registers. routed.odb comes from the base revision's sessions: the edit at SS,
-# hold repair and the detailed route at FF, and a report at SS. final.odb and final.gds come from
+# hold repair and the detailed route at FF, and a report at SS. Between edit and route, a session of
+# the derivative's own sizes the new cells for setup at SS. final.odb and final.gds come from
 # the ORFS finish stage, with the GDS streamed again from a DEF without short wire end stubs, as
 # for the derivative. The fast sessions of the two revisions take turns on a lock, because each
 # route takes most of the machine's memory.
 define bsp8_eco_rules
 $(call bsp8_eco_stamp,$(1),synth,,$(BSP8_SYNTH_INPUTS) $(sort $(wildcard bsp8/$(1)/*.patch)))
-$(call bsp8_eco_stamp,$(1),stage,synth,eco/$(1)/eco.tcl $(ECO_STAGE_INPUTS) $(BSP8_RELEASE_RECORD))
+$(call bsp8_eco_stamp,$(1),stage,synth,eco/$(1)/eco.tcl bsp8/eco_size.tcl $(ECO_STAGE_INPUTS) $(BSP8_RELEASE_RECORD))
 $(call bsp8_eco_stamp,$(1),final,stage,$(FINAL_INPUTS) bsp8/def_stubs.py)
 
 .PHONY: bsp8-$(1) bsp8-$(1)-synth bsp8-$(1)-stage
@@ -88,8 +89,10 @@ build/bsp8/$(1)/routed.odb: $(call bsp8_eco_stamps,$(1))/stage build/bsp8/$(1)/s
 	cp $(BSP8_ECO_SDC) $(call bsp8_eco_results,$(1),$(1))/5_route.sdc
 	$(call bsp8_eco_session,$(1)) CORNERS=slow ECO_STEP=edit RUN_LOG_NAME_STEM=5_5_eco_edit \
 	  ECO_INPUT=$(abspath build/bsp8/$(1)/start.odb) ECO_OUTPUT=$(call bsp8_eco_results,$(1),$(1))/5_5_eco_edit.odb
+	$(call bsp8_eco_run,$(1)) RUN_SCRIPT=$(CURDIR)/bsp8/eco_size.tcl CORNERS=slow ECO_STEP=size RUN_LOG_NAME_STEM=5_5_eco_size \
+	  ECO_INPUT=$(call bsp8_eco_results,$(1),$(1))/5_5_eco_edit.odb ECO_OUTPUT=$(call bsp8_eco_results,$(1),$(1))/5_5_eco_size.odb
 	flock build/bsp8/route.lock $(call bsp8_eco_session,$(1)) CORNERS=fast ECO_STEP=fast RUN_LOG_NAME_STEM=5_5_eco_fast \
-	  ECO_INPUT=$(call bsp8_eco_results,$(1),$(1))/5_5_eco_edit.odb ECO_OUTPUT=$(call bsp8_eco_results,$(1),$(1))/5_route.odb
+	  ECO_INPUT=$(call bsp8_eco_results,$(1),$(1))/5_5_eco_size.odb ECO_OUTPUT=$(call bsp8_eco_results,$(1),$(1))/5_route.odb
 	$(call bsp8_eco_session,$(1)) CORNERS=slow ECO_STEP=report RUN_LOG_NAME_STEM=5_5_eco_report \
 	  ECO_INPUT=$(call bsp8_eco_results,$(1),$(1))/5_route.odb
 	cp $(call bsp8_eco_results,$(1),$(1))/5_route.odb $$@

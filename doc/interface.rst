@@ -414,8 +414,7 @@ always OKAY.
      - ``ID``
      - RO
      - 0x4253_5001
-     - block identifier and revision; 0x4253_3801 on the eight-lane
-       derivative ``jilin_bsp8``
+     - block identifier and revision, one value a database (see below)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -465,6 +464,35 @@ always OKAY.
 - A write and a read accepted at the same edge are both served. The read
   returns the value from before the write.
 - ``CONTROL`` keeps its value through a core reset.
+
+``ID`` tells the six databases apart. Bits [31:16] read 0x4253 on every one,
+and the two macros keep their names (``jilin_bsp``, ``jilin_bsp8``) in every
+revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Revision
+     - ``ID``
+   * - ``jilin_bsp`` (six lanes)
+     - base
+     - 0x4253_5001
+   * - ``jilin_bsp`` (six lanes)
+     - eco1, bypass alignment
+     - 0x4253_5002
+   * - ``jilin_bsp`` (six lanes)
+     - eco2, DMA write priority
+     - 0x4253_5003
+   * - ``jilin_bsp8`` (eight lanes)
+     - derivative
+     - 0x4253_3801
+   * - ``jilin_bsp8`` (eight lanes)
+     - ``jilin_bsp8_eco1``, bypass alignment
+     - 0x4253_3802
+   * - ``jilin_bsp8`` (eight lanes)
+     - ``jilin_bsp8_eco2``, DMA write priority
+     - 0x4253_3803
 
 Meeting requests
 ----------------
