@@ -422,6 +422,132 @@ core reset cleared it but a write did not need a channel taken. The ECO stage
 has not been run on this RTL, so equivalence and every check of the ECO
 netlist and of the final netlist are open.
 
+Eight-lane revision jilin_bsp8_eco1
+-----------------------------------
+
+``jilin_bsp8_eco1`` is the derivative ``jilin_bsp8`` with this change. Its
+RTL is the derivative's sources with the same edits to the same four files,
+so ``bypass_align`` reaches all eight lanes, and lanes 6 and 7 get the
+sequencer and range gates of the other lanes. Everything above holds at eight
+lanes. Only the ``ID`` value differs.
+
+.. list-table:: ``ID`` of the eight-lane macro
+   :header-rows: 1
+
+   * - Database
+     - ``ID``
+   * - ``jilin_bsp8``
+     - 0x4253_3801
+   * - ``jilin_bsp8_eco1``
+     - 0x4253_3802
+
+The revision's patches are in ``bsp8/eco1/``, a folder that neither the
+derivative's nor the base revisions' patch lists read, so their stamps keep
+their content. ``make bsp8-eco1-source`` copies the sources to
+``build/bsp8/eco1/src`` and applies ``bsp8/rtl.patch`` and then
+``model.patch``, ``rtl.patch``, ``tb.patch`` and ``tests.patch`` of that
+folder. The base revision's patches are not stacked, because they rewrite
+the ``ID`` line that the derivative has already changed.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The model patch is the base revision's, with the codec of each lane taken
+from the lane count: lane 4 decodes H.266 and every other lane H.265. At six
+lanes this is the base revision's assignment, and the six-lane cases come out
+as before. At eight lanes the timed ``PROFILE`` writes of ``align_switch``
+fall on each of the H.265 lanes 0 to 3 and 5 to 7 twice, once in each
+direction, and the loose writes meet runs queued on all eight lanes.
+``align_ops`` is only written when every H.265 lane has a ``BYP_RUN`` aligned
+with ``PROFILE[0]`` set, one marked ``NOALIGN`` with ``PROFILE[0]`` set, and
+one with ``PROFILE[0]`` clear. It also changes every window entry of every
+lane by context-coded bins and reads it back through its binding after an
+aligned run.
+
+The cases are generated. ``make bsp8-eco1-cases`` applies every patch of the
+revision except ``tests.patch`` to a scratch copy, runs ``python3 -m
+model.cases --lanes 8 --revision eco1`` into a copy of ``tests/cases8``,
+fails if any of the derivative's folders changes, and writes the new
+``align_*`` folders as ``bsp8/eco1/tests.patch`` with the timestamps cut from
+its headers. Two runs give the same patch. ``make bsp8-eco1-selftest`` runs
+the revision's model self-check at eight lanes on the copy's cases.
+
+Testbench
+~~~~~~~~~
+
+The bench patch is the base revision's bench with three changes:
+
+- ``ID`` is expected to read 0x4253_3802 at eight lanes (``regs``,
+  ``reset_lite``, ``reset_min`` and ``bypass_align``).
+- Cases are read from the folder that ``BSP_CASES`` names, or from
+  ``+cases=``. The design file names the copy's ``tests/cases8``.
+- ``+then=TEST`` runs a second test after the first in the same simulation.
+  The bench's state and ports are cleared in between, and the second test
+  takes the run's seed and its own traffic defaults.
+
+The sign-off bench allows twelve runs and the derivative already has
+twelve, so ``bypass_align`` follows ``regs`` in the run
+``+test=regs +then=bypass_align``. The other eleven runs are the derivative's.
+Every run reads its cases from the copy, and a missing case fails the run.
+
+.. list-table:: Sign-off of the sources (design, bench, coverage, mutants)
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - bench
+     - 12 runs pass, ``ctx_rate_pct`` 84.6 over 4 bins a cycle
+   * - coverage
+     - 100% of 758 lines and of 460 branches
+   * - mutants
+     - 30 of 30 caught, and 20 of 20 in control logic
+   * - time
+     - 5 min 16 s at ``-j 3`` (mutants 314 s)
+
+The first run of the mutants check left one survivor in the derivative's own
+logic. With the bind condition of window entry 7 of lane 7 stuck at 1, the
+entry's binding address follows the operation at the head of the queue, and
+a ``CTX_READ`` of its address misses the window. The derivative's cases read
+bound entries on some lanes only, so ``align_ops`` now reads every entry of
+every lane back. With the mutant, response 63 of ``align_ops`` then reads the
+bank's older word. The design was not changed.
+
+No mutant of the draw falls in the new logic, so hand-made faults stand in
+for them, as on the base revision. Each of these bad inputs was seen to
+fail, the faults in a copy of the revision's sources with the bench built by
+Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Outcome
+   * - ``bypass_align`` tied low in lanes 6 and 7
+     - ``+test=regs +then=bypass_align`` fails from result 27 of
+       ``align_ops`` on, in lanes 6 and 7 only
+   * - the sense of ``NOALIGN`` inverted
+     - fails from result 27 of ``align_ops`` on, in every H.265 lane
+   * - ``PROFILE`` kept through a core reset
+     - ``PROFILE`` reads 1 after a core reset alone, and ``align_reset_off``
+       differs in all eight lanes
+   * - ``PROFILE`` kept through ``lite_rst_n``
+     - ``PROFILE`` reads 1 after an AXI4-Lite reset at offset 0 of a write,
+       and ``align_reset_off`` differs in all eight lanes
+   * - ``BLOCK_ID`` 0x4253_3801
+     - ``regs`` and ``bypass_align`` fail on every ``ID`` read (0x4253_3801
+       read, 0x4253_3802 expected)
+   * - ``+then=`` with an unknown test
+     - the run fails with ``unknown test``
+   * - ``align_ops`` with lane 7 left out of every ``BYP_RUN`` made with
+       ``PROFILE[0]`` clear
+     - the case is not written (lane 7 lacks a run with ``PROFILE[0]`` clear)
+   * - a model change that alters the ``latency`` case
+     - ``make bsp8-eco1-cases`` stops at the comparison and keeps the old
+       ``tests.patch``
+
+The ECO stage, equivalence and every check of the ECO and final netlists have
+not been run for this revision.
+
 Open points
 -----------
 
