@@ -6,8 +6,17 @@ ECO_SOURCE=${ECO_SOURCE:-build/eco/eco2/src}
 REFILL_DIR=${REFILL_DIR:-build/eco/eco2/refill_wait}
 REFILL_WAIT_LIMIT=${REFILL_WAIT_LIMIT:-2}
 REFILL_THREADS=${REFILL_THREADS:-4}
+REFILL_CASES=${REFILL_CASES:-tests/cases}
+REFILL_SOURCE_RULE=${REFILL_SOURCE_RULE:-make eco2-source}
 MONITOR=eco/eco2/stream_bank_monitor.sv
-RUNS=("+test=write_priority" "+test=workload +case=workload")
+
+# Bench defines and runs can be given for another lane count, the runs separated by semicolons.
+REFILL_DEFINES=${REFILL_DEFINES:-}
+if [ -n "${REFILL_RUNS:-}" ]; then
+  IFS=';' read -ra RUNS <<< "$REFILL_RUNS"
+else
+  RUNS=("+test=write_priority" "+test=workload +case=workload")
+fi
 
 fail() {
   echo "refill wait: $1"
@@ -17,15 +26,15 @@ fail() {
 
 command -v verilator > /dev/null || fail "verilator is not installed"
 [ -f "$MONITOR" ] || fail "no monitor $MONITOR"
-[ -f "$ECO_SOURCE/tb/jilin_bsp_tb.sv" ] || fail "no patched sources in $ECO_SOURCE (make eco2-source)"
-[ -d "$ECO_SOURCE/tests/cases/priority_discard" ] || fail "no write priority cases in $ECO_SOURCE/tests/cases"
+[ -f "$ECO_SOURCE/tb/jilin_bsp_tb.sv" ] || fail "no patched sources in $ECO_SOURCE ($REFILL_SOURCE_RULE)"
+[ -d "$ECO_SOURCE/$REFILL_CASES/priority_discard" ] || fail "no write priority cases in $ECO_SOURCE/$REFILL_CASES"
 rm -rf "$REFILL_DIR"
 mkdir -p "$REFILL_DIR"
 
 # BUILD
 # The bench of the patched copy with the monitor bound to both stream banks
 verilator --binary --timing -j "$REFILL_THREADS" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --x-assign unique --top-module jilin_bsp_tb -Mdir "$REFILL_DIR"/obj -o bench \
+  --x-initial unique --x-assign unique --top-module jilin_bsp_tb -Mdir "$REFILL_DIR"/obj -o bench $REFILL_DEFINES \
   "$ECO_SOURCE"/tb/models/*.v "$ECO_SOURCE"/rtl/*.sv "$ECO_SOURCE"/tb/jilin_bsp_tb.sv "$MONITOR" \
   > "$REFILL_DIR"/build.log 2>&1 || fail "verilator could not build the bench, see $REFILL_DIR/build.log"
 bench=$(realpath "$REFILL_DIR"/obj/bench)
@@ -55,6 +64,9 @@ for run in "${RUNS[@]}"; do
   if [ "$name" = "test=workload,case=workload" ]; then
     echo "FIGURE refill_wait_max_cycles $refill_wait"
     echo "FIGURE write_wait_max_cycles $write_wait"
+  elif [ "$name" = "test=four_start" ]; then
+    echo "FIGURE start_refill_wait_max_cycles $refill_wait"
+    echo "FIGURE start_write_wait_max_cycles $write_wait"
   fi
   [ "$refills" -gt 0 ] && [ "$waited" -gt 0 ] || { echo "refill wait: $name shows no refill or no waited write"; status=1; }
   [ "$refill_wait" -le "$REFILL_WAIT_LIMIT" ] || { echo "refill wait: $name lost $refill_wait cycles, limit $REFILL_WAIT_LIMIT"; status=1; }
