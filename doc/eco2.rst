@@ -429,3 +429,191 @@ What was run
 
 Gate-level simulation, equivalence, the ECO stage and the revision's timing
 were not run for these notes.
+
+Eight-lane revision jilin_bsp8_eco2
+-----------------------------------
+
+``jilin_bsp8_eco2`` is the eight-lane derivative with this change alone. Its
+RTL is the derivative's with the same edit of ``bsp_stream_bank.sv``, and
+``ID`` reads 0x4253_3803 ("BS8", revision 3). The macro keeps the name
+``jilin_bsp8``. The revision's patches are in ``bsp8/eco2/``, which neither
+the derivative's nor the base revisions' patch lists read, and ``make
+bsp8-eco2-source`` applies them to a copy of the derivative's sources under
+``build/bsp8/eco2/src``.
+
+At eight lanes each bank has four refill requesters. Slot 3 (lanes 3 and 7)
+takes part in the rule, so the ECO must mask all four requests of each bank,
+eight in all, where the six-lane stage masks three and leaves slot 3 on its
+tie-low cell. The rule itself does not change: a write that has lost four
+cycles in a row to refills of its bank wins the fifth.
+
+.. list-table:: Bounds of the arbiter
+   :header-rows: 1
+
+   * - Lost cycles
+     - Three lanes a bank (``jilin_bsp_eco2``)
+     - Four lanes a bank (``jilin_bsp8_eco2``)
+   * - offered write, before it wins
+     - 4
+     - 4
+   * - eligible refill, before its grant
+     - 2
+     - 3
+
+The refill bound at four lanes follows from the same two facts as at three:
+
+- Round robin passes each of the other three lanes at most once before an
+  eligible lane L. Refills alone therefore cost L at most 3 cycles, and four
+  lanes made eligible by one ``LANE_START`` with the pointer on lane 3 reach
+  that (lanes 0, 1 and 2 are granted first).
+- The write wins only after four refill grants in a row, and L's wait holds at
+  most three grants to other lanes. At most one write falls in L's wait, within
+  its first four cycles. A fourth lost cycle would need that write and all
+  three other lanes in those four cycles. With the write in any of the four
+  positions, this needs a lane granted again within three cycles of its last
+  grant (it is busy for two) or a lane that round robin puts behind L.
+
+The arbiter fault of E21 (the pointer moved to the displaced lane in the
+write's cycle) makes a refill lose 5 cycles at four lanes.
+
+Testbench at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench expects ``ID`` 0x4253_3803 at eight lanes in ``regs``,
+``reset_lite`` and ``reset_min``. The three cases of ``write_priority`` are
+made by the model at eight lanes (``make bsp8-eco2-cases`` writes
+``bsp8/eco2/tests.patch``). The derivative's cases come out unchanged, since
+the model has no arbitration, so the patch holds only the new ones.
+
+- ``priority_discard`` and ``priority_bypass`` take all eight lanes, so the
+  four requesters of both banks compete, slots 3 and 7 included. Both banks
+  are kept busy during the discards, so each head word waits four cycles
+  whichever bank it is for, and the beat gaps of exactly 5 hold as at six
+  lanes.
+- ``priority_full`` fills lane 0's ring while lanes 1 to 3 decode.
+- ``four_start`` also fails when a beat waits more than 4 cycles for
+  ``str_tready``, where it failed only on a wait of 0 before.
+- ``regs`` ends with a binding case on every lane. For each entry E, E is
+  loaded from address A, a second entry stores another value to A and is
+  loaded from elsewhere, and ``CTX_READ`` of A on each lane alone must return
+  E's value, not the bank word. It was added for a mutant that the first
+  mutant run left alive (lane 7's ``bound_address`` of one entry following
+  every operation's address field).
+
+The revision's design file (``bsp8/eco2/design.json``) holds the derivative's
+twelve runs, on the copy's RTL, bench and eight-lane cases. ``write_priority``
+follows ``regs`` in the same run (``+test=regs +then=write_priority``). The
+second test starts with both resets of its own and with the traffic settings
+of the first cleared, so no test is dropped and the bench stays at twelve
+runs.
+
+.. list-table:: ``write_priority`` at eight lanes
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - discard, stream held valid
+     - 285 beats, worst gap 5, 51 gaps of exactly 5 in a row
+   * - reset in a wait
+     - core reset with the head word 1, 2 and 3 cycles into its wait
+   * - bypass with the DMA writing
+     - 424 beats written during decoding, no result later than with the DMA
+       quiet
+   * - full ring
+     - 188 beats held for 205 cycles, 147 results of lanes 1 to 3 meanwhile
+
+Refill wait at four lanes a bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bsp8-eco2-refill-wait`` runs the base's check and monitor, built at
+eight lanes from ``build/bsp8/eco2/src``, on ``write_priority``, the workload
+and ``four_start``. It fails when a refill loses more than 3 cycles or a write
+more than 4, and prints ``FIGURE refill_wait_max_cycles`` and ``FIGURE
+write_wait_max_cycles`` for the workload and ``FIGURE
+start_refill_wait_max_cycles`` and ``FIGURE start_write_wait_max_cycles`` for
+the four-start case. ``make eco2-refill-wait`` keeps its limit of 2 for the
+six-lane revision.
+
+.. list-table:: Refill-wait check of jilin_bsp8_eco2
+   :header-rows: 1
+
+   * - Run
+     - Longest refill wait
+     - Longest write wait
+     - Refills
+     - Waited writes
+   * - ``write_priority``
+     - 3
+     - 4
+     - 2,464
+     - 504
+   * - workload
+     - 3
+     - 4
+     - 1,146
+     - 12
+   * - ``four_start``
+     - 3
+     - 4
+     - 400
+     - 55
+
+The four-start case is the drop of D11. Without eco2 the bank's port is held
+for the whole drop.
+
+.. list-table:: Longest DMA write wait in cycles
+   :header-rows: 1
+
+   * - Measured
+     - ``jilin_bsp8``
+     - ``jilin_bsp8_eco2``
+   * - four-start, beat waiting for ``str_tready`` (bench)
+     - 184
+     - 4
+   * - four-start, write offered at the bank (monitor)
+     - 184
+     - 4
+   * - workload, beat waiting for ``str_tready`` (bench)
+     - 8
+     - 4
+   * - workload, write offered at the bank (monitor)
+     - 8
+     - 4
+
+The ``jilin_bsp8`` figures come from the same monitor on the derivative's own
+copy and bench, where it reports the base arbiter's grants as faults of the
+rule. The longest refill wait there is also 3 cycles. On that copy the script
+stopped with status 141 after the four-start run, while printing its rule
+faults into a pipe that had closed, so its workload figures are from a second
+run of the same bench binary.
+
+On a copy of the revision with the E21 fault the check fails in all three
+runs, while the bench passes each of them:
+
+.. code-block:: text
+
+    test=write_priority: longest refill wait 5 cycles, longest write wait 4 cycles, 2464 refills, 504 waited writes
+    refill wait: test=write_priority lost 5 cycles, limit 3
+    test=workload,case=workload: longest refill wait 5 cycles, longest write wait 4 cycles, 1146 refills, 12 waited writes
+    refill wait: test=workload,case=workload lost 5 cycles, limit 3
+    test=four_start: longest refill wait 5 cycles, longest write wait 4 cycles, 400 refills, 54 waited writes
+    refill wait: test=four_start lost 5 cycles, limit 3
+    REFILL WAIT FAIL
+
+What was run at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The revision's copy through the sign-off's lock, design, bench, coverage
+  and mutant checks (``signoff/jilin_bsp8_eco2.toml``). The 12 runs pass,
+  coverage reaches 100% of 746 lines and 450 branches, and 30 of 30 mutants
+  and 20 of 20 in control are caught. The workload gives 84.6% of the peak
+  context-coded bin rate over 33,423 cycles, the derivative's figures, and
+  ``bench_dma_write_wait_max`` is 4 against the derivative's 8.
+- ``make bsp8-eco2-refill-wait`` with the figures above, and the same check
+  on the E21 fault copy and on the derivative's own copy.
+- ``make bsp8-eco2-cases`` twice, which wrote the same ``tests.patch``.
+- ``make eco2-refill-wait`` after the check script took its new settings,
+  with the same output as before.
+
+Gate-level simulation, equivalence, the ECO stage, the four-state checks and
+the revision's timing were not run for these notes.
