@@ -155,6 +155,9 @@ ci: selftest selftest8 xcheck
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6
 	$(MAKE) bsp8-source
 	signoff run signoff/jilin_bsp8.toml --only lock,design,bench -j 6 --out build/signoff-ci/jilin_bsp8
+	$(MAKE) bsp8-eco1-source bsp8-eco2-source
+	for eco in eco1 eco2; do \
+	  signoff run signoff/jilin_bsp8_$$eco.toml --only lock,design,bench -j 6 --out build/signoff-ci/jilin_bsp8_$$eco || exit 1; done
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/placed.odb
 	$(MAKE) floorplan-check

@@ -9,8 +9,10 @@ the requirements, the specification and the plans, and added E1 to E7 (eco1)
 and E20 to E24 (eco2). Gate simulation of eco1 added E8. The plan of the
 eight-lane derivative ``jilin_bsp8`` was reviewed twice, once with the plan
 (D1 to D5) and once by a reviewer who had only the requirements, the
-specification, the interface and the plan (D6 to D11). Each row gives the
-failing case, its severity, the fix and the test or run that covers it.
+specification, the interface and the plan (D6 to D11). The plan's section on
+the derivative's revisions ``jilin_bsp8_eco1`` and ``jilin_bsp8_eco2`` added
+D12 to D16. Each row gives the failing case, its severity, the fix and the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -381,3 +383,28 @@ failing case, its severity, the fix and the test or run that covers it.
      - medium
      - Not changed in the derivative, which keeps the base's arbitration. The integration notes give the figure, and eco2's write priority is the fix where it matters.
      - four-start test: 184 cycles with 46 words dropped a lane
+   * - D12
+     - The derivative's design file holds twelve runs, and each revision would add its own test (``bypass_align`` or ``write_priority``) as a thirteenth, against the sign-off bench's limit of twelve.
+     - high
+     - The bench takes ``+then=TEST``, which runs a second test in the same simulation after the first, with the bench state cleared and its own resets. Each revision's new test shares the ``regs`` run (``+test=regs +then=bypass_align``, ``+test=regs +then=write_priority``), and every derivative run stays.
+     - bench of ``signoff/jilin_bsp8_eco1.toml`` and ``signoff/jilin_bsp8_eco2.toml``: 12 of 12 runs at eight lanes; an unknown ``+then`` test fails the run
+   * - D13
+     - The base revisions' bench patches, stacked on the derivative, would expect 0x4253_3801 or the base's 0x4253_5002 and 5003, and the new cases exist only as six-lane vectors, so lanes 6 and 7 and slots 3 and 7 would never see the change.
+     - high
+     - Each revision has its own RTL, model, bench and case patches in ``bsp8/eco1/`` and ``bsp8/eco2/``. The bench expects 0x4253_3802 or 0x4253_3803, and the new cases are written by the revision's model at eight lanes (``make bsp8-eco1-cases``, ``make bsp8-eco2-cases``). ``align_ops`` has a bypass run in each H.265 profile setting on every H.265 lane, lanes 6 and 7 included, and ``write_priority`` makes all four requesters of both banks compete.
+     - bench ``regs`` at eight lanes (a copy with ``BLOCK_ID`` 0x4253_3801 fails every ``ID`` read); ``bypass_align`` fails in lanes 6 and 7 with their alignment tied off; ``write_priority`` at eight lanes
+   * - D14
+     - The refill-wait check allowed 2 lost cycles and built the six-lane bench. With four lanes of a bank made eligible at once, a correct arbiter loses 3 cycles, and the faulty arbiter of E21 loses 5 in a case that the check never ran.
+     - medium
+     - ``make bsp8-eco2-refill-wait`` builds the eight-lane bench of the revision with the monitor and runs ``write_priority``, the workload and ``four_start``, with a refill limit of 3 and the write limit of four waited cycles. The base's check keeps its limit of 2. ``four_start`` also fails on a beat that waits more than 4 cycles.
+     - refill-wait check of ``jilin_bsp8_eco2``: refill 3 and write 4 cycles in each run; the four-start write wait falls from 184 to 4 cycles; with the E21 fault it fails with a refill wait of 5
+   * - D15
+     - Both base revision patches rewrite the line with ``BLOCK_ID`` 0x4253_5001, which the derivative has already changed, and a patch placed in ``bsp8/`` or ``eco/ecoN/`` would enter the stamps of release 1.1 or of a base revision.
+     - medium
+     - The revisions' patches are in ``bsp8/eco1/`` and ``bsp8/eco2/``, which neither ``bsp8/*.patch`` nor ``eco/ecoN/*.patch`` reads, and each revision has its own work folder and stamps under ``build/bsp8/ecoN/``.
+     - all 23 stage stamps of the base, eco1, eco2 and ``jilin_bsp8`` equal at 751dd0d and after the revisions' commits (``runs/bsp8-eco.rst``)
+   * - D16
+     - The ``[frozen]`` table compares a revision with its own copy of its start, so a rebuilt derivative that differs by one wire would pass and ship a tree and placement that release 1.1 never had.
+     - low
+     - The SHA-256 of release 1.1's ``final.odb`` is recorded in ``runs/bsp8/release-1.1.sha256``, and each stage checks its start and the copy that it edits against it and stops on any other.
+     - stage log line ``start ...: sha256 ..., release 1.1 record ...``; a start from the derivative's closed database stops the stage
