@@ -123,8 +123,12 @@ bsp8_eco_checks = $(MAKE) BSP8_ROUTED_DB=build/bsp8/$(1)/final.odb BSP8_SCAN_DB=
 define bsp8_eco_signoff_rules
 .PHONY: $(foreach check,$(BSP8_ECO_CHECKS),bsp8-$(1)-$(check)) bsp8-$(1)-signoff bsp8-$(1)-release bsp8-$(1)-views
 
-$(foreach check,$(BSP8_ECO_CHECKS),bsp8-$(1)-$(check)): bsp8-$(1)-%: build/bsp8/$(1)/final.odb
+$(foreach check,$(filter-out xcheck,$(BSP8_ECO_CHECKS)),bsp8-$(1)-$(check)): bsp8-$(1)-%: build/bsp8/$(1)/final.odb
 	$(call bsp8_eco_checks,$(1)) bsp8-$$*
+
+bsp8-$(1)-xcheck:
+	$(MAKE) bsp8-$(1)-source
+	$(call bsp8_eco_checks,$(1)) bsp8-xcheck
 
 bsp8-$(1)-signoff: build/bsp8/$(1)/final.odb
 	status=0; \
