@@ -598,9 +598,9 @@ Eight-lane derivative jilin_bsp8
 pipes that decode eight substreams, and can sit beside ``jilin_bsp`` in one
 SoC. Its ports, pin sides, pin layers, clocks, modes and port budgets are the
 base's, so the port timing windows, the reset sequence and the
-``lite_phase`` rule above apply to it unchanged. eco1 and eco2 are revisions
-of the six-lane base only. The derivative has the base's arbitration (a refill
-wins over a DMA write) and no ``PROFILE`` bit, and reads ``ID`` 0x4253_3801.
+``lite_phase`` rule above apply to it unchanged. The derivative has the
+base's arbitration (a refill wins over a DMA write) and no ``PROFILE`` bit,
+and reads ``ID`` 0x4253_3801. Its two revisions are described below.
 
 It is released as release 1.1. Its figures come from the sign-off run of that
 release (run record Derivative jilin_bsp8):
@@ -655,3 +655,65 @@ bank, and through the stream input's buffer to the other bank, for the whole
 drop, because every refill wins over a write. Software that starts four lanes
 of a bank at once mid-substream should expect ``str_tready`` low for that
 long.
+
+Revisions of jilin_bsp8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight-lane macro takes the same two changes as the base, each as a
+revision of release 1.1's database on its own. Every view of a revision
+keeps the macro name ``jilin_bsp8``, so software tells them apart by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Revision
+     - ``ID``
+     - Change
+     - Database
+   * - ``jilin_bsp``
+     - base, eco1, eco2
+     - 0x4253_5001, 5002, 5003
+     - see Revisions above
+     - ``build/flow/``, ``build/eco/ecoN/``
+   * - ``jilin_bsp8``
+     - derivative (release 1.1)
+     - 0x4253_3801
+     - none
+     - ``build/bsp8/flow/final.odb``
+   * - ``jilin_bsp8``
+     - ``jilin_bsp8_eco1``
+     - 0x4253_3802
+     - bypass alignment, as eco1
+     - ``build/bsp8/eco1/final.odb``
+   * - ``jilin_bsp8``
+     - ``jilin_bsp8_eco2``
+     - 0x4253_3803
+     - DMA write priority, as eco2
+     - ``build/bsp8/eco2/final.odb``
+
+At eight lanes four refill requesters share each stream bank. With
+``jilin_bsp8_eco2`` a DMA write wins after four waited cycles, and an eligible
+refill loses at most 3 cycles (2 on the six-lane eco2). The bench measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``jilin_bsp8`` write wait
+     - ``jilin_bsp8_eco2`` write wait
+     - ``jilin_bsp8_eco2`` refill wait
+   * - eight-lane workload
+     - 8 cycles
+     - 4 cycles
+     - 3 cycles
+   * - four lanes of a bank dropping 46 words each at one ``LANE_START``
+     - 184 cycles
+     - 4 cycles
+     - 3 cycles
+
+``jilin_bsp8_eco1`` adds the ``PROFILE`` register and its read path and about
+15 cells to each lane, 182 instances on the edit and size sessions
+(``jilin_bsp8_eco2`` 30). The counts after hold repair and routing, the
+sign-off figures and the views of both revisions are not yet available (run
+record Revisions of jilin_bsp8).
