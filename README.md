@@ -162,7 +162,7 @@ Python 3.11. `make images` also needs Debian's `xvfb` and ImageMagick.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state reset check, sign-off's lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off run and the floorplan check |
+| `make ci` | the test command: model self-check, four-state reset check, sign-off's lock, design, bench, coverage and mutants, the derivative's and its revisions' lock, design and bench, the flow through global placement, the early sign-off run and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | flow stages, each saving its database under `build/flow/` |
 | `make closure` | threshold swap, slew and hold repair after routing, one corner a session |
@@ -174,11 +174,13 @@ Python 3.11. `make images` also needs Debian's `xvfb` and ImageMagick.
 | `make eco1`, `make eco2` | the ECO stage of a revision on the base database |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make selftest` | the reference model's encoder round trip and vector check |
-
 | `make bsp8-synth` ... `bsp8-closure`, `bsp8-setup`, `bsp8-final` | the derivative's flow stages under `build/bsp8/flow/`, from the sources that `make bsp8-source` patches into `build/bsp8/src/`; `bsp8-setup` is its own slew and setup repair after the base's closure |
 | `make bsp8-signoff`, `bsp8-release`, `bsp8-views` | the derivative's sign-off with every own check, its release bars and its views (macro `jilin_bsp8`) |
 | `make bsp8-skew`, `-lanes`, `-idle-power`, `-scan-sim`, `-xcheck`, `-xcheck-netlist`, `-floorplan-check`, `-images` | the derivative's own checks |
 | `make cases8`, `make selftest8` | the eight-lane cases in `tests/cases8/` and their self-check |
+| `make bsp8-eco1`, `make bsp8-eco2` | the revisions of the derivative: sources patched into `build/bsp8/ecoN/src/`, synthesis, the ECO stage on release 1.1's `final.odb` (stopped on any other start, `runs/bsp8/release-1.1.sha256`), finish and GDS |
+| `make bsp8-eco1-signoff`, `bsp8-eco2-signoff`, `-release`, `-views`, `bsp8-eco-views-compare` | sign-off of a revision with every own check, its release bars, its views (macro `jilin_bsp8`) and the pin comparison with the derivative's views |
+| `make bsp8-eco1-cases`, `bsp8-eco2-cases`, `bsp8-eco2-refill-wait` | a revision's eight-lane cases (written into its `tests.patch`) and eco2's refill-wait check at four lanes a bank |
 
 `build/` may be a link to a cache folder. Nothing under it is committed.
 
