@@ -582,10 +582,12 @@ for the whole drop.
 
 The ``jilin_bsp8`` figures come from the same monitor on the derivative's own
 copy and bench, where it reports the base arbiter's grants as faults of the
-rule. The longest refill wait there is also 3 cycles. On that copy the script
-stopped with status 141 after the four-start run, while printing its rule
-faults into a pipe that had closed, so its workload figures are from a second
-run of the same bench binary.
+rule. The longest refill wait there is also 3 cycles. The script first
+stopped with status 141 on that copy, while printing its rule faults into a
+pipe that had closed. It now prints at most five with ``grep -m 5`` and then
+its summary, which on the derivative's arbiter ends in REFILL WAIT FAIL with
+write waits of 218 cycles (``write_priority``), 8 (workload) and 184
+(``four_start``).
 
 On a copy of the revision with the E21 fault the check fails in all three
 runs, while the bench passes each of them:

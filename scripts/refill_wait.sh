@@ -50,7 +50,7 @@ for run in "${RUNS[@]}"; do
     > "$log" 2>&1 || { echo "refill wait: $name exited with an error, see $log"; status=1; }
   grep -q "^BENCH PASS" "$log" || { echo "refill wait: $name did not pass the bench"; status=1; }
   if grep -q "^MONITOR FAIL" "$log"; then
-    grep "^MONITOR FAIL" "$log" | head -5
+    grep -m 5 "^MONITOR FAIL" "$log"
     status=1
   fi
   grep "^MONITOR " "$log" | grep -v "^MONITOR FAIL" || true
