@@ -49,6 +49,19 @@ its run, its setup repair and its sign-off is `runs/bsp8.rst`. Release 1.0 is
 untouched: every stage stamp of the base and both revisions is equal at
 9c21a20 and at 201dd9b.
 
+The derivative's revisions `jilin_bsp8_eco1` (bypass alignment, `ID`
+0x4253_3802) and `jilin_bsp8_eco2` (DMA write priority, `ID` 0x4253_3803)
+are in progress towards release 1.2 (`runs/bsp8-eco.rst`). Their sources,
+eight-lane cases and bench pass sign-off's lock, design, bench, coverage and
+mutant checks, and eco2's refill-wait check passes at four lanes a bank
+(refill 3 cycles, write 4, the four-start write wait down from 184 cycles).
+Their ECO stages start only from release 1.1's `final.odb`, whose SHA-256 is
+recorded in `runs/bsp8/release-1.1.sha256`, and were judged at placement on
+it. Hold repair, the detailed routes, sign-off, views and release 1.2 are not
+yet run. A rebuild of release 1.1 from an empty build folder (`make
+bsp8-signoff`, then `make bsp8-release`) reproduced its databases bit for bit
+through the closure; its end is recorded in `runs/bsp8-eco.rst`.
+
 ![Derivative placement by lane](runs/bsp8/lanes.png)
 
 The derivative at global route: lanes 0 to 3 in the west half, 4 to 7 in the
@@ -60,32 +73,34 @@ its congestion map).
 
 Figures of the base and revisions are from the release run at commit 9c21a20
 (`runs/release.rst`, `runs/signoff.csv`), those of jilin_bsp8 from its
-sign-off at 32e226b (`runs/bsp8.rst`). The
+sign-off at 32e226b (`runs/bsp8.rst`), and those of its revisions from the
+runs of commits 78c7f53 and e350d7a and the stage sessions of df2e217
+(`runs/bsp8-eco.rst`). The
 SRAMs have typical-only timing views, derated by 10%, so every figure that
 rests on them is an estimate. Setup is the worst functional path and hold the
 worst of both modes.
 
-| Target | Specification | Base | eco1 | eco2 | jilin_bsp8 (32e226b, runs/bsp8.rst) |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, release bars | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 32e226b layout) |
-| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps | +10.4 SS, +170.0 TT, +234.8 FF ps |
-| Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps | +23.5 SS, +17.5 TT, +7.4 FF ps |
-| Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps | 54.2 SS, 38.5 FF ps; SRAM pins -21.2 to +25.0 ps from the mean |
-| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | pass | pass | sdc, constrained, clocks, exceptions pass |
-| Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 | same (frozen) | same (frozen) | 256.608 x 160.38 um, 41,155 um2, 46.3% utilization |
-| Static IR drop | within 3% per rail | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.71% VSS, 2.38% VDD |
-| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | pass | every item passes | every item passes |
-| DRC, LVS | no class beyond a stock block's | pass (69 of 345 windows) | pass | pass | pass (89 of 442 windows) |
-| SLVT share | at most 32% | 5.5% | 5.5% | 5.5% | 1.2% |
-| Idle power | within 15% of workload | 9.9% at SS | 9.9% at SS | 9.9% at SS | 7.6% at SS, extracted parasitics |
-| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% | 86.8% | 84.6% over 33,423 cycles, over 4 bins a cycle |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; mutants 100%, control 95% |
-| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
-| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass |
-| ECO instances | at most 400 | | 149 (none moved) | 33 | |
-| Longest refill wait | 2 cycles (eco2) | | | 2 cycles (workload and write priority test) | |
-| Longest DMA write wait | measured (derivative) | 6 cycles (workload) | | | 8 cycles workload, 184 cycles four-start test |
-| Cells | about 50,000 planned | 88,854 synthesized, 89,016 placed | 87,808 synthesized, 89,165 placed | 88,534 synthesized | 114,596 synthesized, 114,570 final; 228,000 planned |
+| Target | Specification | Base | eco1 | eco2 | jilin_bsp8 (32e226b, runs/bsp8.rst) | jilin_bsp8_eco1 (runs/bsp8-eco.rst) | jilin_bsp8_eco2 (runs/bsp8-eco.rst) |
+|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, release bars | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 32e226b layout) | not run yet; lock, design, bench, coverage, mutants pass (78c7f53) | not run yet; lock, design, bench, coverage, mutants pass (e350d7a) |
+| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps | +10.4 SS, +170.0 TT, +234.8 FF ps | not routed yet; touched paths +41.8 ps at SS on placement estimates | not routed yet; touched paths +53.6 ps at SS on placement estimates |
+| Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps | +23.5 SS, +17.5 TT, +7.4 FF ps | not routed yet | not routed yet |
+| Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps | 54.2 SS, 38.5 FF ps; SRAM pins -21.2 to +25.0 ps from the mean | not run | not run |
+| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | pass | pass | sdc, constrained, clocks, exceptions pass | not run | not run |
+| Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 | same (frozen) | same (frozen) | 256.608 x 160.38 um, 41,155 um2, 46.3% utilization | frozen, 41,155 um2 | frozen, 41,155 um2 |
+| Static IR drop | within 3% per rail | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.71% VSS, 2.38% VDD | not run | not run |
+| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | pass | every item passes | every item passes | not run | not run |
+| DRC, LVS | no class beyond a stock block's | pass (69 of 345 windows) | pass | pass | pass (89 of 442 windows) | not run | not run |
+| SLVT share | at most 32% | 5.5% | 5.5% | 5.5% | 1.2% | not run | not run |
+| Idle power | within 15% of workload | 9.9% at SS | 9.9% at SS | 9.9% at SS | 7.6% at SS, extracted parasitics | not run | not run |
+| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% | 86.8% | 84.6% over 33,423 cycles, over 4 bins a cycle | 84.6% (bench, eight lanes) | 84.6% over 33,423 cycles |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; mutants 100%, control 95% | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 |
+| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | not run | not run |
+| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL passes; netlist not run | RTL passes; netlist not run |
+| ECO instances | at most 400 | | 149 (none moved) | 33 | | 182 after edit and size (none moved), before hold repair | 30 after edit (none moved), before hold repair |
+| Longest refill wait | 2 cycles (eco2) | | | 2 cycles (workload and write priority test) | |  | 3 cycles at four lanes a bank (limit 3): workload, write priority and four-start tests |
+| Longest DMA write wait | measured (derivative) | 6 cycles (workload) | | | 8 cycles workload, 184 cycles four-start test |  | 4 cycles on the workload and the four-start test |
+| Cells | about 50,000 planned | 88,854 synthesized, 89,016 placed | 87,808 synthesized, 89,165 placed | 88,534 synthesized | 114,596 synthesized, 114,570 final; 228,000 planned |  |  |
 
 Views of each revision are written by `make views` (GDS, LEF, Liberty for SS,
 TT and FF, both netlists, SPEF per corner, SDC per mode, pin order). The pin
@@ -149,6 +164,17 @@ order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
   cycles in the four-start test), because the derivative keeps the base's
   arbitration (design review D11).
 - jilin_bsp8: twelve scan chains of 778 flops and four of 592 or 593.
+- jilin_bsp8 revisions: the second test of a shared bench run (`+then=`)
+  runs without the first test's gaps, back-pressure and case; only the seed
+  is shared.
+- jilin_bsp8_eco1: no mutant of the sign-off draw falls in the new eco1
+  logic; hand-made faults in a scratch copy (alignment tied off in lanes 6
+  and 7, `NOALIGN` inverted, `PROFILE` kept through either reset, the old
+  `ID`) are caught by the bench.
+- jilin_bsp8 revisions: placement estimates read the sequencer's next-code
+  paths about 200 ps worse than extraction on release 1.1 (lane 2: +259.5
+  against +458.2 ps), so the derivative's size session may have sized eco1's
+  new cells more than the routed paths need.
 - The eight-lane bench reads each case twice (from `tests/cases` and then
   from `tests/cases8`), because the ECO patches fix the lines that build the
   case path, so every eight-lane case shares a name with a six-lane one.
