@@ -237,3 +237,23 @@ specification's uncertainty. Records of the runs are beside this file.
      - 0 (DRC beyond stock, 89 of 442 windows)
      - 14,484
      - bsp8.rst
+   * - jilin_bsp8 rebuilt from an empty build, ``make bsp8-signoff``
+     - f889a12
+     - sign-off (``--record``), own checks, ``--release``
+     - +10.4 (SS)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 (DRC beyond stock); ``final.odb`` equal to release 1.1's
+     - 14,484
+     - bsp8-eco.rst
+   * - revisions of jilin_bsp8, edit and size sessions
+     - df2e217
+     - placement (estimates)
+     - touched +41.8 (eco1), +53.6 (eco2)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - bsp8-eco.rst

@@ -25,6 +25,68 @@ session::
   .../bsp8/flow/closed.odb is not release 1.1's final database
   make: *** [bsp8/eco.mk:108: build/bsp8/eco1/routed.odb] Error 1
 
+Rebuild of release 1.1
+----------------------
+
+The derivative was rebuilt in a new worktree of commit f889a12 with an empty
+build folder, as one ``make bsp8-signoff`` (8 threads, alone on the machine
+during its routes, beside simulations only). Its databases were compared with
+those of release 1.1's build (SHA-256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Release 1.1's build
+     - Rebuild
+   * - ``synth.v``
+     - equal once the source paths in its attributes are left out
+     -
+   * - ``floorplan.odb``, ``placed.odb``, ``cts.odb``
+     - 72cd5dd7..., f4247904..., 70b71c40...
+     - equal
+   * - ``grt.odb``
+     - 0598c63a... (also the second empty build at 8cb166c)
+     - 97b92fde..., 80 bytes longer
+   * - ``routed.odb`` (detailed route 1:01:42, 35.9 GB)
+     - 44857117...
+     - equal
+   * - ``closed.odb``
+     - 898737db...
+     - equal
+   * - ``tuned.odb`` (setup stage)
+     - 8f3fac26...
+     - equal
+   * - ``final.odb``
+     - 331672d3... (the release record)
+     - equal (331672d3..., rebuilt at 02:57)
+
+The GDS files differ only in the dates of their library and structure
+headers: read record by record with those dates left out, both give the same
+digest over 17,103,232 records. The setup stage printed the release's
+figures again (``tuned func slow: setup WNS 10.4 ps TNS 0.0 ps, hold WNS
+23.5 ps``, no slew, capacitance or fanout violation).
+
+``signoff run signoff/jilin_bsp8.toml --record`` inside ``make bsp8-signoff``
+ended at 03:14 with ``SIGNOFF PASS jilin_bsp8: 28 passed`` (not applicable:
+frozen, antenna, rebuilt, levels, faults, record), and its 19 figures, written
+again into ``runs/signoff.csv``, equal release 1.1's in every digit (the file
+is unchanged). Every own check of the rule then passed on the rebuilt
+database, with release 1.1's figures: skew 54.2 ps at SS and 38.5 ps at FF,
+SLVT 1.2% of 114,570 cells, outline ratio 1.600, floorplan check, 75.5% of a
+lane's cells in its own tile, idle power 7.6% of the workload (SS,
+extracted), four-state RTL checks, scan shift through all 16 chains, and the
+four netlist runs in Icarus. ``make bsp8-signoff`` exited 0 after 5:36:38 at
+a peak of 38.1 GB (the closure's route).
+
+``make bsp8-release`` started at 03:14, once the recorded sign-off had
+written its figures, beside the rule's own checks (the wrapper that would
+have started it after them was stopped), and ended ``SIGNOFF PASS
+jilin_bsp8: 29 passed`` with ``record 21 of 21 items passed`` after 30:04 at
+12.1 GB. The rebuild closes the two open items of release 1.1: a rebuild from
+an empty folder at the release's last commit, and ``make bsp8-signoff`` as
+one invocation.
+
 Sources and bench
 -----------------
 
@@ -93,7 +155,7 @@ Stage inputs of the releases
 ----------------------------
 
 All 23 stage stamps (base 8, eco1 3, eco2 3, ``jilin_bsp8`` 9), computed into
-one build folder at 751dd0d and at df2e217, are equal.
+one build folder at 751dd0d, at df2e217 and at aab5a4b, are equal.
 
 ECO stage on placement
 ----------------------

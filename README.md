@@ -58,9 +58,11 @@ mutant checks, and eco2's refill-wait check passes at four lanes a bank
 Their ECO stages start only from release 1.1's `final.odb`, whose SHA-256 is
 recorded in `runs/bsp8/release-1.1.sha256`, and were judged at placement on
 it. Hold repair, the detailed routes, sign-off, views and release 1.2 are not
-yet run. A rebuild of release 1.1 from an empty build folder (`make
-bsp8-signoff`, then `make bsp8-release`) reproduced its databases bit for bit
-through the closure; its end is recorded in `runs/bsp8-eco.rst`.
+yet run. Release 1.1 was rebuilt from an empty build folder at f889a12 as one
+`make bsp8-signoff` (SIGNOFF PASS with `--record`, every own check passing,
+5:36:38) and then `make bsp8-release` (SIGNOFF PASS, record compared): its
+`final.odb` equals the released database byte for byte and its recorded
+figures are unchanged.
 
 ![Derivative placement by lane](runs/bsp8/lanes.png)
 
