@@ -150,9 +150,9 @@ order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
   the closure ran there. Later commits left their stamps equal. The setup
   stage's route session ran at 41d8ad2 and stopped after writing its database
   on a Tcl error that 32e226b fixes, and the rest of the stage and the finish
-  ran at 32e226b on that database (`runs/bsp8.rst`). A second empty build at
-  8cb166c gave bit-identical databases up to the global route and was not
-  taken further.
+  ran at 32e226b on that database (`runs/bsp8.rst`). A rebuild from an empty
+  folder at f889a12 gave the same `final.odb` byte for byte
+  (`runs/bsp8-eco.rst`).
 - jilin_bsp8: its views were not compared with the base's
   (`make bsp8-views-compare`), because the base's views were not rebuilt on
   this machine.
