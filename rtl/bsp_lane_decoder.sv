@@ -115,10 +115,16 @@ module bsp_lane_decoder (
         endcase
     end
 
-    // A terminate bin of 1 keeps the offset and skips renormalization, so the decoder stops.
+    // A terminate bin of 1 keeps the offset and skips renormalization, so the decoder stops. A decoder
+    // that has stopped already (offset at or above range) keeps its range too. Otherwise the range falls
+    // by 2 on every terminate, wraps, and later bins no longer find the offset above it.
+    logic stopped;
+
+    assign stopped = ~offset_less_range[9];
+
     always_comb begin
         if (held_terminate & held_taken) begin
-            range_chosen  = held_mps_range;
+            range_chosen  = stopped ? range_q : held_mps_range;
             offset_chosen = offset_q;
             renorm_shift  = 3'd0;
         end else if (held_taken) begin
