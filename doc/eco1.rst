@@ -186,7 +186,8 @@ rises.
   first AXI4-Lite edge after S (S+1 or S+2), is answered OKAY and then
   cleared. The ready outputs are low from that edge until the core logic has
   left reset, so no write is accepted during it. A write offered meanwhile is
-  accepted at S+N+6 or later and keeps its value.
+  accepted at S+N+6 or S+N+7, if no earlier response is waiting, and keeps
+  its value.
 - After a core reset alone ``PROFILE`` reads 0 until the next write, and every
   ``BYP_RUN`` decodes at its current range, as in the base. This holds from
   any start state, because ``PROFILE`` is written only at an edge that takes a

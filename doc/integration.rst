@@ -357,10 +357,14 @@ The core reset takes effect in steps, with edge E the first to sample
      - core logic out of reset
    * - R+5 at the latest
      - ``iss_ready`` and ``str_tready`` high
+   * - first AXI4-Lite edge from R+4
+     - ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` high
+   * - R+6 or R+7
+     - AXI4-Lite transfer held during the reset accepted, if no earlier
+       response is waiting
 
-The AXI4-Lite ready outputs stay low until the core logic has left reset. A
-write accepted on AXI4-Lite before they fall takes effect before the core is
-reset. While ``lite_rst_n`` is low the AXI4-Lite ready and
+A write accepted on AXI4-Lite before the ready outputs fall takes effect
+before the core is reset. While ``lite_rst_n`` is low the AXI4-Lite ready and
 valid outputs are low. The full rules are in the interface document
 (jilin-bsp interface, Resets).
 
@@ -590,6 +594,10 @@ Known limits
 - The views of release 1.0 come from the databases of its release run
   (``runs/release.rst``). Its sign-off verdicts and any open item are listed
   in the README.
+- To reach the specification's bin rate, host software issues the lanes'
+  operations in the order of the cycle at which each lane reaches them and
+  gives every lane work up to the same cycle, as the workload does (jilin-bsp
+  specification, Throughput).
 
 Eight-lane derivative jilin_bsp8
 --------------------------------

@@ -186,11 +186,16 @@ A reset of one domain alone leaves the other running.
   sampled low, and leaves it four cycles after ``rst_n`` is first sampled
   high. ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` fall at the first
   AXI4-Lite edge after ``rst_n`` is sampled low, so every configuration write
-  that the block accepts takes effect before the core logic is reset. They stay
-  low until the core logic has left reset.
+  that the block accepts takes effect before the core logic is reset. They rise
+  at the first AXI4-Lite edge at which the core logic is out of reset, so a
+  transfer held during the reset is accepted six or seven cycles after
+  ``rst_n`` is first sampled high, provided no earlier response is still
+  waiting to be taken.
 - While ``lite_rst_n`` is low the AXI4-Lite ready and valid outputs are low
-  and the configuration registers take their reset values. A core reset
-  during an AXI4-Lite reset needs no order.
+  and the configuration registers take their reset values. A write accepted
+  at the AXI4-Lite edge that first samples ``lite_rst_n`` low is dropped
+  without a response, a ``COUNTER_CLEAR`` too. A core reset during an
+  AXI4-Lite reset needs no order.
 - ``iss_ready`` and ``str_tready`` rise in the first cycle after the core logic
   leaves reset, at most five cycles after ``rst_n`` is first sampled high. A
   transfer offered in the first cycle after ``rst_n`` rises is held by the
@@ -294,7 +299,8 @@ Responses
 
 ``CTX_READ`` and ``SYNC`` return one 32-bit word on ``rsp_data``. The issue
 unit accepts no further operation from the time it accepts one of them until
-its response has been taken.
+its response has been taken, and accepts the next at the earliest at the edge
+after the one that takes the response.
 
 - ``CTX_READ`` reads context bank address A of the lowest lane in its mask.
   When a window entry of that lane is bound to A, the response is the entry's
@@ -317,7 +323,10 @@ substream is bit 7 of byte 0 of its first ring word, and byte B of a word is
   substream up to and including its last word, and starts the next substream
   at the following ring word. It then initializes the decoder: range 510,
   offset the first 9 bits, P = 9. Operations after it wait until those bits
-  have arrived. After reset no previous substream exists.
+  have arrived. Before the first ``LANE_START`` after reset, decoding
+  operations return undefined values and leave the window entries that they
+  use undefined, and that ``LANE_START`` starts at the first word written
+  after the reset.
 - ``DEC_INIT`` initializes the decoder at P: range 510, offset the next 9 bits.
   It keeps contexts and the ring.
 - ``CTX_RUN`` decodes N context-coded bins from window entry E (with step,
@@ -397,10 +406,11 @@ for a lane number of ``LANES`` or above is accepted and dropped.
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. ``cfg_wstrb`` is ignored:
-every write writes the whole word. Reads and writes of unlisted addresses
-answer OKAY, read 0 and write nothing. ``cfg_bresp`` and ``cfg_rresp`` are
-always OKAY.
+The registers are 32 bits wide at word addresses. Address bits 1:0 are
+ignored. ``cfg_wstrb`` is ignored: every write writes the whole word. Bits
+that no field names read 0 and ignore writes, and ``COUNTER_CLEAR`` reads 0.
+Reads and writes of unlisted addresses answer OKAY, read 0 and write
+nothing. ``cfg_bresp`` and ``cfg_rresp`` are always OKAY.
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,7 @@ jilin-bsp is the CABAC bitstream coprocessor of the video decoder SoC. It
 decodes up to six H.265 or H.266 substreams at once (tiles or wavefront
 rows), one per lane, under the control of the SoC's RV32 control core. The SoC
 holds two copies, one per decode pipe. The block is built in ASAP7 at 850 MHz
-as one flat level, ``jilin_bsp``, with ten SRAM macros. The ports, operations
+as one flat level, ``jilin_bsp``, with eight SRAM macros. The ports, operations
 and registers are given in the interface document (jilin-bsp interface), and
 the signals between units in the unit document (jilin-bsp unit interfaces).
 
@@ -23,7 +23,7 @@ returns one 128-bit word per operation on the result port.
 
 The SoC DMA writes 128-bit bitstream words with a lane destination on the
 stream port. The stream input (``bsp_stream_in``) writes them into per-lane
-rings in two stream banks (``bsp_stream_bank``), and each bank refills its four
+rings in two stream banks (``bsp_stream_bank``), and each bank refills its three
 lanes from the rings through an arbiter. Configuration, status and counters
 (``bsp_regs``) are on AXI4-Lite.
 
@@ -69,8 +69,10 @@ lanes from the rings through an arbiter. Configuration, status and counters
      - AXI4-Lite slave, configuration, status, counters
    * - Clock gate
      - ``bsp_clock_gate``
-     - 9
-     - ICG cell wrapper: one per lane, one per bank port, ``lite_clk``
+     - 14
+     - ICG cell wrapper: one per lane, two per stream bank (SRAM clock and
+       data registers), one each for the data registers of the issue unit,
+       stream input and packer, one for ``lite_clk``
 
 Lane
 ----
@@ -153,11 +155,17 @@ The workload is what a host sends when every lane decodes its own substreams:
 - The DMA writes bursts of 16 words to a lane whenever ``RING_LEVEL`` leaves
   room for them, while the lanes decode. Every ring wraps at least twice, and
   DMA writes meet refills in both banks.
+- The host merges the lanes' operations in the order of the cycle at which
+  each lane reaches them, counting two cycles a context-coded or terminate
+  bin, four bypass bins a cycle, eight cycles a change of substream and
+  nothing for window transfers, and gives every lane work up to the same
+  cycle.
 
-Each ``CTX_READ`` holds the issue port until its response has been taken, and
-the first of a copy waits until the lane with the row above has finished its
-queued operations, so wavefront copies cost rate in every lane. Bypass runs
-cost rate too, since the rate counts only context-coded bins.
+Each ``CTX_READ`` holds the issue
+port until its response has been taken, and the first of a copy waits until
+the lane with the row above has finished its queued operations, so wavefront
+copies cost rate in every lane. Bypass runs cost rate too, since the rate
+counts only context-coded bins.
 
 Stream rings and refill
 -----------------------

@@ -142,7 +142,7 @@ Banks to lanes
    * - ``refill_data``, ``refill_last``
      - bank
      - 128 + 1 per bank
-     - shared by the bank's four lanes
+     - shared by the bank's lanes (three at six lanes)
    * - ``ring_rd_ptr``
      - bank
      - 7 x LANES
