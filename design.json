@@ -57,6 +57,7 @@
       "+test=random +case=random_2 +seed=2 +backpressure=40",
       "+test=ring +case=ring",
       "+test=latency +case=latency",
+      "+test=stopped +case=stopped",
       "+test=reset_core +seed=4",
       "+test=reset_lite +seed=5",
       "+test=reset_min +seed=3",

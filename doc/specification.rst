@@ -92,7 +92,10 @@ next operation starts in the cycle after the last bin of the previous one.
   bits, is compared in parallel with the range times 1 to 15, which gives the
   four bins as a quotient and the new offset as a remainder. A chain of four
   compare-and-subtract steps would take about 1,200 ps at SS.
-- Terminate bins use the context path with a fixed LPS range of 2.
+- Terminate bins use the context path with a fixed LPS range of 2. A decoder
+  that is already stopped keeps its range on a terminate bin, so every later
+  terminate bin is 1 and the first bin of a later run is as the interface
+  defines it.
 - The bit window holds 256 bits in two 128-bit halves. A half that has been
   consumed asks its bank for the next ring word. An aligned look-ahead register
   is kept one cycle ahead of the decoder, so the loop never sees the 256-bit

@@ -215,6 +215,10 @@ class Lane:
     def terminate(self):
         self.require_started()
         self.check_decodable(1)
+        # Every terminate bin of a stopped decoder is 1, however many follow the stop. Range and offset
+        # stay as the stop left them, because taking 2 each time would run the 9-bit range out.
+        if self.stopped:
+            return 1
         bin_ = self.decoder.terminate()
         if bin_:
             self.stopped = True

@@ -60,20 +60,6 @@ def start_lanes(builder, codec_of, mask=ALL, extra_words=None):
             builder.lane_start(group & mask, codec, extra_words)
 
 
-def offset_limit(lane):
-    # Stopped terminate bins and an H.265 state that bring the lane's next context bin to
-    # offset - range + LPS range = 511, the most that a 9-bit difference holds
-    if lane.stopped_range % 2 == 0:
-        raise ScriptError(f"lane {lane.index} stops on an even range")
-    offset = lane.stopped_offset()
-    for count in range(lane.stopped_range // 2 + 1):
-        range_ = lane.stopped_range - 2 * count
-        for state in range(63):
-            if offset - range_ + RANGE_TAB_LPS[state][range_ >> 6 & 3] == 511:
-                return count, state
-    raise ScriptError(f"lane {lane.index}: no terminate count reaches the offset limit")
-
-
 # OPERATION CLASSES ON ONE CODEC
 
 def ops_case(codec, seed):
@@ -244,27 +230,6 @@ def ops_case(codec, seed):
     b.dec_init(ones)
     b.ctx_run(ALL, 9, 6, True)
     b.sync(ALL)
-
-    # STOPPED DECODER AT THE OFFSET LIMIT
-    # Terminate bins on a stopped decoder take its range down by 2 each, until the next context
-    # bin meets the limit, where every bit of the odd range counts. H.266 ranges never get there.
-    if codec == H265:
-        limit = spare[11]
-        b.term(ALL, ones=ALL)
-        b.dec_init(ALL)
-        b.ctx_write(ALL, limit, 62)
-        b.win_load(ALL, 0, limit)
-        # MPS of LPS range 9 leaves the odd range 501
-        b.ctx_run(ALL, 1, 0, forced=0)
-        b.term(ALL, ones=ALL)
-        plans = {lane.index: offset_limit(lane) for lane in b.lanes}
-        for index in range(max(count for count, _ in plans.values())):
-            b.term(sum(1 << lane for lane, (count, _) in plans.items() if count > index))
-        for lane, (_, state) in plans.items():
-            b.ctx_write(1 << lane, limit, state)
-        b.win_load(ALL, 1, limit)
-        b.ctx_run(ALL, 1, 1)
-        b.dec_init(ALL)
 
     # SYNC AND READ MASKS
     for _ in range(4):
@@ -618,6 +583,99 @@ def fourth_slot_ring_case(seed, slot_runs=360):
     return b.finish(order=order, hold=3 * bsp.RING_WORDS, over_limit=(0, 3, 7))
 
 
+# STOPPED DECODERS
+# Every lane stops on a terminate bin of 1, takes many more terminate bins and then one context-coded
+# or bypass bin, the outcomes that the interface defines for a stopped decoder. Range and offset
+# after that bin are undefined, so each lane starts a new substream before it decodes again.
+
+def steering_states(target):
+    # Two H.265 states whose MPS bins take the range from 510 to target
+    for first in range(63):
+        middle = 510 - RANGE_TAB_LPS[first][510 >> 6 & 3]
+        for second in range(63):
+            if middle - RANGE_TAB_LPS[second][middle >> 6 & 3] == target:
+                return first, second
+    raise ScriptError(f"no two MPS bins take the range from 510 to {target}")
+
+
+def stopped_terms(builder, counts):
+    for index in range(max(counts.values())):
+        builder.term(sum(1 << lane for lane, count in counts.items() if count > index))
+
+
+def first_bins(builder, codec_of, context_codec, entry):
+    context = sum(1 << lane for lane, codec in enumerate(codec_of) if codec == context_codec)
+    builder.ctx_run(context, 1, entry)
+    builder.byp_run(ALL ^ context, 1)
+    for lane in lanes_of(context):
+        builder.ctx_read(1 << lane, builder.lanes[lane].contexts.binding[entry])
+
+
+def stopped_case(seed):
+    b = Builder(seed)
+    r = b.random
+    codec_of = [H265 if lane % 2 == 0 else H266 for lane in range(LANES)]
+    pool = r.sample(range(256), 12)
+    window = pool[:8]
+    spare = pool[8:]
+    load_window(b, codec_of, window)
+
+    # STOP AT RANGE 499 OR 504
+    # One MPS bin of LPS range 9 (H.265 state 62) or 4 (the top H.266 state) leaves the range just below
+    # 510 at the stop, and the 260 or more terminate bins after it are more than half of it.
+    for codec, mask in codec_masks(codec_of).items():
+        b.ctx_write(mask, spare[3], 62 | 1 << 6 if codec == H265 else 1023 | 16383 << 10)
+    b.win_load(ALL, 7, spare[3])
+    start_lanes(b, codec_of)
+    b.ctx_run(ALL, 1, 7, forced=1)
+    b.term(ALL, ones=ALL)
+    stopped_terms(b, {lane: r.randint(260, 300) for lane in range(LANES)})
+    b.sync(ALL)
+    first_bins(b, codec_of, H266, r.randrange(8))
+
+    # STOP AT RANGE 462
+    # Every lane is H.265 and decodes its bin with a state of 0 to 5, whose LPS ranges are the largest.
+    # Even lanes take 200 to 230 terminate bins, few enough for a range that fell by 2 on each to keep
+    # every terminate bin at 1 and still give the MPS here. Odd lanes take more than half the range.
+    first, second = steering_states(464)
+    b.ctx_write(ALL, spare[0], first | 1 << 6)
+    b.ctx_write(ALL, spare[1], second | 1 << 6)
+    b.win_load(ALL, 0, spare[0])
+    b.win_load(ALL, 1, spare[1])
+    b.lane_start(ALL, H265)
+    b.ctx_run(ALL, 2, 0, step=True, forced=0b11)
+    b.term(ALL, ones=ALL)
+    if any(lane.stopped_range != 462 for lane in b.lanes):
+        raise ScriptError("a lane stops at another range than 462")
+    counts = {lane: r.randint(232, 280) if lane % 2 else r.randint(200, 230) for lane in range(LANES)}
+    counts[0] = 214
+    stopped_terms(b, counts)
+    b.sync(ALL)
+    for lane in range(LANES):
+        b.ctx_write(1 << lane, spare[2], lane % 6 | (1 - lane % 2) << 6)
+    b.win_load(ALL, 2, spare[2])
+    first_bins(b, [H265] * LANES, H265, 2)
+
+    # STOP AFTER A FEW RUNS
+    # Codecs change places, and each lane takes 2 to 40 terminate bins more than half its range
+    codec_of = [H266 if codec == H265 else H265 for codec in codec_of]
+    load_window(b, codec_of, window)
+    start_lanes(b, codec_of)
+    for _ in range(3):
+        b.ctx_run(ALL, r.randint(1, 16), r.randrange(8), True)
+        b.byp_run(ALL, r.randint(1, 16))
+    b.term(ALL, ones=ALL)
+    stopped_terms(b, {lane.index: lane.stopped_range // 2 + r.randint(2, 40) for lane in b.lanes})
+    b.sync(ALL)
+    first_bins(b, codec_of, H265, r.randrange(8))
+
+    # STOPPED BITS
+    # The lower lanes start again, so the last SYNC and STATUS show only the upper lanes stopped
+    start_lanes(b, codec_of, LOW)
+    b.sync(ALL)
+    return b.finish()
+
+
 # LATENCY
 
 def latency_case(seed):
@@ -821,6 +879,7 @@ CASES = {
     "random_1": lambda: random_case(1001, 320),
     "random_2": lambda: random_case(1002, 320),
     "ring": lambda: ring_case(64) if LANES == 6 else fourth_slot_ring_case(64),
+    "stopped": lambda: stopped_case(23),
     "latency": lambda: latency_case(7),
     "workload": lambda: workload_case(80),
     "after_reset": lambda: after_reset_case(5),

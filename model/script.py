@@ -126,13 +126,6 @@ class LaneScript:
         self.tail = self.replay()
         self.mode = "tail"
 
-    def stopped_offset(self):
-        if self.mode != "stopped":
-            raise ScriptError(f"lane {self.index}: stopped offset in mode {self.mode}")
-        decoder = self.replay()
-        decoder.terminate()
-        return decoder.offset
-
     def entry(self, entry):
         value = self.contexts.window[entry]
         if value is None:
@@ -296,7 +289,6 @@ class Builder:
                     lane.history.append(("term", None))
                     lane.encoder.terminate(0)
             elif lane.mode == "stopped":
-                lane.stopped_range -= 2
                 value = 1
             else:
                 raise ScriptError(f"lane {lane.index}: terminate bin in mode {lane.mode}")

@@ -174,6 +174,34 @@ def check_absent_lanes():
     expect(block.issue(bsp.sync(0xFF, 9)) == ("response", ALL << 16 | 9), "stopped bits above the last lane are 0")
 
 
+# STOPPED DECODER
+
+def check_stopped():
+    # A word of ones stops lane 0 on its first terminate bin, at range 508 and offset 511
+    middle = 512 | 8192 << 10
+    entries = {H265: [state | mps << 6 for state in (0, 3, 5, 62) for mps in (0, 1)],
+               H266: [0, 1023 | 16383 << 10, middle, middle | 15 << 24]}
+    for codec, values in entries.items():
+        for entry in values:
+            mps = lps_range(codec, entry, 256)[1]
+            for count in (0, 1, 254, 255, 256, 600):
+                for first in ("ctx", "byp"):
+                    block = bsp.Block()
+                    block.push(1 << 131 | (1 << 128) - 1)
+                    block.issue(bsp.ctx_write(0x01, 9, entry))
+                    block.issue(bsp.win_load(0x01, 4, 9))
+                    block.issue(bsp.lane_start(0x01, codec))
+                    where = f"codec {codec} entry {entry:#x}, {count} terminate bins after the stop"
+                    terms = [block.issue(bsp.term(0x01)) for _ in range(count + 1)]
+                    expect(all(term == ("result", 1) for term in terms), f"{where}: a terminate bin is 0")
+                    if first == "byp":
+                        expect(block.issue(bsp.byp_run(0x01, 1)) == ("result", 1), f"{where}: bypass bin 0")
+                        continue
+                    expect(block.issue(bsp.ctx_run(0x01, 1, 4)) == ("result", 1 - mps), f"{where}: MPS")
+                    expect(block.issue(bsp.ctx_read(0x01, 9)) == ("response", update(codec, entry, 1 - mps)),
+                           f"{where}: no LPS update")
+
+
 # VECTORS
 
 def check_cases(folder):
@@ -239,6 +267,7 @@ def main(arguments):
         round_trip(H266, seed)
     check_window()
     check_absent_lanes()
+    check_stopped()
     check_cases(arguments[0] if arguments else None)
     if arguments:
         check_vectors(arguments[0])

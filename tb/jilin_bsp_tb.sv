@@ -1148,6 +1148,35 @@ module jilin_bsp_tb;
     check_bin_count({"after case ", name});
   endtask
 
+  // STOPPED DECODERS
+  // Operations pause after every SYNC of the whole mask, and STATUS must then show no lane busy and
+  // the lanes stopped that the SYNC response names.
+  task automatic run_stopped(input string name);
+    int pauses;
+    initial_reset();
+    lite_write(ADDRESS_CONTROL, 32'h1, 4'hF);
+    load_case(name);
+    op_limit = 0;
+    start_engine(1'b0);
+    pauses = 0;
+    for (int op = 0; op < op_count; op++) begin
+      if (op_words[op][63:60] == OP_SYNC && (op_words[op][59:52] & LANE_MASK) == LANE_MASK) begin
+        op_limit <= op + 1;
+        while (!(ops_sent == op + 1 && results_seen == results_issued && responses_seen == responses_issued))
+          poll_cycle();
+        expect_register(ADDRESS_STATUS, {16'h0, response_words[responses_seen - 1][23:16], 8'h00},
+                        $sformatf("after the SYNC of operation %0d", op));
+        pauses = pauses + 1;
+      end
+    end
+    if (pauses == 0)
+      report_error($sformatf("case %s has no SYNC of every lane", name));
+    op_limit <= op_count;
+    wait_engine_done();
+    $display("STOPPED case %s: STATUS compared after %0d SYNC operations", name, pauses);
+    check_bin_count({"after case ", name});
+  endtask
+
   // DMA that writes a lane only as many words as RING_LEVEL leaves room for, in bursts, while the
   // lanes decode. Levels are read with the port quiet, so every word sent is already counted.
   bit dma_done;
@@ -1809,18 +1838,11 @@ module jilin_bsp_tb;
     lite_write(ADDRESS_CONTROL, 32'h0, 4'hF);
   endtask
 
-  // MAIN
-  initial begin : main
-    string test_name;
-    string case_name;
-    int    seed;
-
-    // idle ports, both resets asserted
-    rst_n = 1'b0;
-    lite_rst_n = 1'b0;
+  // BENCH STATE
+  // Every test starts from idle ports and a cleared bench, the second test of a run as well.
+  task automatic clear_bench();
     scan_en = 1'b0;
     scan_in = 16'h0;
-    lite_phase = 1'b0;
     iss_valid = 1'b0;
     iss_data = 64'h0;
     rsp_ready = 1'b1;
@@ -1839,10 +1861,6 @@ module jilin_bsp_tb;
     cfg_araddr = 12'h0;
     cfg_rready = 1'b0;
 
-    // bench state
-    errors = 0;
-    results_checked = 0;
-    responses_checked = 0;
     engine_on = 1'b0;
     beats_sent = 0;
     ops_sent = 0;
@@ -1898,23 +1916,15 @@ module jilin_bsp_tb;
     control_value = 0;
     clear_offset = 0;
     clear_case("none");
+  endtask
 
-    // plusargs
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "ops";
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = "";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("gaps=%d", gaps_pct))
-      gaps_pct = 0;
-    if (!$value$plusargs("backpressure=%d", backpressure_pct))
-      backpressure_pct = 0;
+  // TESTS
+  task automatic run_test(input string test_name, input string case_name, input int seed);
     stream_random = xorshift(32'(seed) * 32'h9E37_79B9 + 32'h1);
     issue_random = xorshift(stream_random ^ 32'h5A5A_0F0F);
     result_random = xorshift(issue_random ^ 32'h3C3C_F0F0);
     response_random = xorshift(result_random ^ 32'h0123_4567);
-    cycle_limit = (test_name == "reset_min") ? 200000 : 100000;
+    cycle_limit = cycle + ((test_name == "reset_min") ? 200000 : 100000);
 
     if (test_name == "reset_core" && gaps_pct == 0)
       gaps_pct = 30;
@@ -1937,6 +1947,10 @@ module jilin_bsp_tb;
       if (case_name == "")
         case_name = "latency";
       run_latency(case_name);
+    end else if (test_name == "stopped") begin
+      if (case_name == "")
+        case_name = "stopped";
+      run_stopped(case_name);
     end else if (test_name == "workload") begin
       if (case_name == "")
         case_name = "workload";
@@ -1955,6 +1969,45 @@ module jilin_bsp_tb;
       run_registers();
     end else begin
       report_error($sformatf("unknown test %s", test_name));
+    end
+  endtask
+
+  // MAIN
+  // +then=TEST runs a second test after the first, with the same seed and its own defaults, so that two
+  // tests can share one run of the sign-off bench.
+  initial begin : main
+    string test_name;
+    string case_name;
+    string next_name;
+    int    seed;
+
+    // idle ports, both resets asserted
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    lite_phase = 1'b0;
+    errors = 0;
+    results_checked = 0;
+    responses_checked = 0;
+    clear_bench();
+
+    // plusargs
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "ops";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("gaps=%d", gaps_pct))
+      gaps_pct = 0;
+    if (!$value$plusargs("backpressure=%d", backpressure_pct))
+      backpressure_pct = 0;
+
+    run_test(test_name, case_name, seed);
+    if ($value$plusargs("then=%s", next_name)) begin
+      clear_bench();
+      gaps_pct = 0;
+      backpressure_pct = 0;
+      run_test(next_name, "", seed);
     end
     finish_bench();
   end

@@ -67,7 +67,7 @@
       "+test=reset_min +seed=3",
       "+test=workload +case=workload",
       "+test=regs +then=write_priority",
-      "+test=four_start"
+      "+test=four_start +then=stopped"
     ]
   },
   "spec": "doc/eco2.rst",

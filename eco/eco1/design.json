@@ -61,7 +61,7 @@
       "+test=reset_lite +seed=5 +cases=build/eco/eco1/src/tests/cases/",
       "+test=reset_min +seed=3 +cases=build/eco/eco1/src/tests/cases/",
       "+test=workload +case=workload +cases=build/eco/eco1/src/tests/cases/",
-      "+test=regs +cases=build/eco/eco1/src/tests/cases/",
+      "+test=regs +then=stopped +cases=build/eco/eco1/src/tests/cases/",
       "+test=bypass_align +cases=build/eco/eco1/src/tests/cases/"
     ]
   },

@@ -1,6 +1,6 @@
 diff -ruN orig/model/align_cases.py edit/model/align_cases.py
---- orig/model/align_cases.py	1970-01-01 00:00:00.000000000 +0000
-+++ edit/model/align_cases.py	2026-12-23 15:54:15.381319589 +0000
+--- orig/model/align_cases.py
++++ edit/model/align_cases.py
 @@ -0,0 +1,365 @@
 +import copy
 +
@@ -368,9 +368,9 @@ diff -ruN orig/model/align_cases.py edit/model/align_cases.py
 +    "align_reset_off": lambda: align_reset_case(3, 0),
 +}
 diff -ruN orig/model/bsp.py edit/model/bsp.py
---- orig/model/bsp.py	2026-12-23 15:29:08.449887028 +0000
-+++ edit/model/bsp.py	2026-12-23 15:40:55.990070776 +0000
-@@ -17,6 +17,13 @@
+--- orig/model/bsp.py
++++ edit/model/bsp.py
+@@ -22,6 +22,13 @@
  
  RESULT_OPCODES = (CTX_RUN, BYP_RUN, TERM, RAW)
  
@@ -384,7 +384,7 @@ diff -ruN orig/model/bsp.py edit/model/bsp.py
  # Operand bits by opcode
  OPERAND_MASKS = {
      CTX_RUN: 0xFF,
-@@ -47,8 +54,8 @@
+@@ -52,8 +59,8 @@
      return operation(CTX_RUN, mask, (bins - 1) | entry << 4 | int(step) << 7)
  
  
@@ -395,7 +395,7 @@ diff -ruN orig/model/bsp.py edit/model/bsp.py
  
  
  def term(mask):
-@@ -197,9 +204,16 @@
+@@ -202,9 +209,16 @@
              self.offset_defined = False
          return value
  
@@ -413,7 +413,7 @@ diff -ruN orig/model/bsp.py edit/model/bsp.py
          value = 0
          for _ in range(bins):
              value = value << 1 | self.decoder.bypass()
-@@ -237,11 +251,11 @@
+@@ -246,11 +260,11 @@
          self.position = 0
          self.initialize()
  
@@ -427,7 +427,7 @@ diff -ruN orig/model/bsp.py edit/model/bsp.py
          if opcode == TERM:
              return self.terminate()
          if opcode == RAW:
-@@ -263,22 +277,45 @@
+@@ -272,22 +286,45 @@
  # BLOCK
  
  class Block:
@@ -477,7 +477,7 @@ diff -ruN orig/model/bsp.py edit/model/bsp.py
              return None
  
          if opcode == CTX_READ:
-@@ -290,20 +327,28 @@
+@@ -299,20 +336,28 @@
              stopped = sum(int(self.lanes[lane].stopped) << lane for lane in lanes)
              return "response", stopped << 16 | (operands & 0xFFFF)
  
@@ -512,8 +512,8 @@ diff -ruN orig/model/bsp.py edit/model/bsp.py
              continue
          kind, value = outcome
 diff -ruN orig/model/cabac.py edit/model/cabac.py
---- orig/model/cabac.py	2026-12-23 15:29:08.449940528 +0000
-+++ edit/model/cabac.py	2026-12-23 15:29:08.461792412 +0000
+--- orig/model/cabac.py
++++ edit/model/cabac.py
 @@ -109,6 +109,10 @@
          self.renormalize()
          return bin_, update(codec, entry, bin_)
@@ -536,9 +536,9 @@ diff -ruN orig/model/cabac.py edit/model/cabac.py
          self.low <<= 1
          if bin_:
 diff -ruN orig/model/cases.py edit/model/cases.py
---- orig/model/cases.py	2026-12-23 15:29:08.449740384 +0000
-+++ edit/model/cases.py	2026-12-23 15:29:08.462025619 +0000
-@@ -744,9 +744,24 @@
+--- orig/model/cases.py
++++ edit/model/cases.py
+@@ -896,9 +896,24 @@
              handle.write(f"{value:0{digits}x}\n")
  
  
@@ -563,7 +563,7 @@ diff -ruN orig/model/cases.py edit/model/cases.py
      write_words(os.path.join(folder, "meta.hex"), meta, 8)
      write_words(os.path.join(folder, "stream.hex"), case.beats, 33)
      write_words(os.path.join(folder, "ops.hex"), case.operations, 16)
-@@ -754,13 +769,25 @@
+@@ -906,13 +921,25 @@
      write_words(os.path.join(folder, "responses.hex"), case.responses, 8)
  
  
@@ -594,8 +594,8 @@ diff -ruN orig/model/cases.py edit/model/cases.py
          print(f"{name}: {len(case.beats)} beats, {len(case.operations)} operations, "
                f"{len(case.results)} results, {len(case.responses)} responses, hold {case.hold}")
 diff -ruN orig/model/script.py edit/model/script.py
---- orig/model/script.py	2026-12-23 15:29:08.449990361 +0000
-+++ edit/model/script.py	2026-12-23 15:29:08.462291286 +0000
+--- orig/model/script.py
++++ edit/model/script.py
 @@ -27,12 +27,14 @@
  
  
@@ -621,7 +621,7 @@ diff -ruN orig/model/script.py edit/model/script.py
              else:
                  decoder.terminate()
          return decoder
-@@ -143,13 +147,24 @@
+@@ -136,13 +140,24 @@
  # OPERATION SCRIPT
  
  class Builder:
@@ -647,7 +647,7 @@ diff -ruN orig/model/script.py edit/model/script.py
  
      def lanes_in(self, mask):
          return [self.lanes[index] for index in lanes_of(mask)]
-@@ -262,11 +277,18 @@
+@@ -255,11 +270,18 @@
              values[lane.index] = value
          self.result(bsp.ctx_run(mask, bins, entry, step), mask, values)
  
@@ -668,7 +668,7 @@ diff -ruN orig/model/script.py edit/model/script.py
                  for k in range(bins - 1, -1, -1):
                      lane.history.append(("byp", None))
                      lane.encoder.bypass((value >> k) & 1)
-@@ -281,7 +303,7 @@
+@@ -274,7 +296,7 @@
              else:
                  raise ScriptError(f"lane {lane.index}: {bins} bypass bins in mode {lane.mode}")
              values[lane.index] = value
@@ -677,7 +677,7 @@ diff -ruN orig/model/script.py edit/model/script.py
  
      def term(self, mask, ones=0):
          values = {}
-@@ -359,9 +381,11 @@
+@@ -351,9 +373,11 @@
              if any(queues.values()):
                  raise ScriptError("stream order leaves words behind")
  
@@ -692,8 +692,8 @@ diff -ruN orig/model/script.py edit/model/script.py
      def check(self, results, responses, block):
          result_index = 0
 diff -ruN orig/model/selftest.py edit/model/selftest.py
---- orig/model/selftest.py	2026-12-23 15:29:08.450056415 +0000
-+++ edit/model/selftest.py	2026-12-23 15:41:05.546350688 +0000
+--- orig/model/selftest.py
++++ edit/model/selftest.py
 @@ -130,6 +130,140 @@
              return
  
@@ -835,7 +835,7 @@ diff -ruN orig/model/selftest.py edit/model/selftest.py
  # CONTEXT WINDOW RULES
  
  def check_window():
-@@ -176,9 +310,9 @@
+@@ -204,9 +338,9 @@
  
  # VECTORS
  
@@ -847,7 +847,7 @@ diff -ruN orig/model/selftest.py edit/model/selftest.py
              try:
                  case = make()
              except Exception as error:
-@@ -204,14 +338,16 @@
+@@ -232,14 +366,16 @@
          return [int(line, 16) for line in handle.read().split()][:count]
  
  
@@ -867,7 +867,7 @@ diff -ruN orig/model/selftest.py edit/model/selftest.py
          except (OSError, ValueError) as error:
              failures.append(f"case {name}: {error}")
              continue
-@@ -222,16 +358,27 @@
+@@ -250,16 +386,27 @@
              failures.append(f"case {name}: a stream word is wider than 132 bits")
          if any(result >> (16 * bsp.LANES) for result in results):
              failures.append(f"case {name}: a result field above lane {bsp.LANES - 1} is not 0")
@@ -896,10 +896,10 @@ diff -ruN orig/model/selftest.py edit/model/selftest.py
      check_tables()
      check_dual_rate()
      for seed in range(40):
-@@ -239,9 +386,14 @@
-         round_trip(H266, seed)
+@@ -268,9 +415,14 @@
      check_window()
      check_absent_lanes()
+     check_stopped()
 -    check_cases(arguments[0] if arguments else None)
 +    if revision == "eco1":
 +        for seed in range(40):

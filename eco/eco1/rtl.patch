@@ -113,7 +113,7 @@ diff -ruN orig/rtl/bsp_lane_decoder.sv edit/rtl/bsp_lane_decoder.sv
      input  logic        raw_go,
      input  logic [4:0]  raw_bits,         // 1 to 16
      input  logic        align_go,
-@@ -264,18 +265,26 @@
+@@ -270,18 +271,26 @@
      end
  
      // RANGE AND OFFSET

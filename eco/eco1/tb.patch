@@ -1,7 +1,7 @@
 diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
---- orig/tb/jilin_bsp_tb.sv	2026-12-23 15:29:08.445721952 +0000
-+++ edit/tb/jilin_bsp_tb.sv	2026-12-23 15:46:43.202781425 +0000
-@@ -22,6 +22,10 @@
+--- orig/tb/jilin_bsp_tb.sv
++++ edit/tb/jilin_bsp_tb.sv
+@@ -31,6 +31,10 @@
    localparam int DMA_SETTLE = 8;           // cycles for the input buffer to empty into the rings
    localparam int DMA_POLL = 128;
    localparam int RESULT_DUTY = 8;          // res_ready low one cycle in this many
@@ -12,7 +12,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
  
    localparam logic [11:0] ADDRESS_ID = 12'h000;
    localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
-@@ -31,7 +35,7 @@
+@@ -40,7 +44,7 @@
    localparam logic [11:0] ADDRESS_BIN_COUNT = 12'h014;
    localparam logic [11:0] ADDRESS_CYCLE_COUNT = 12'h018;
    localparam logic [11:0] ADDRESS_RING_LEVEL = 12'h020;
@@ -21,7 +21,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
  
    localparam logic [3:0] OP_NONE = 4'h0;
    localparam logic [3:0] OP_CTX_RUN = 4'h1;
-@@ -348,19 +352,30 @@
+@@ -359,19 +363,30 @@
    logic [63:0]  op_words [MAX_OPS];
    logic [127:0] result_words [MAX_RESULTS];
    logic [31:0]  response_words [MAX_RESPONSES];
@@ -54,7 +54,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
      $readmemh({folder, "meta.hex"}, meta_words);
      beat_count = int'(meta_words[0]);
      op_count = int'(meta_words[1]);
-@@ -368,7 +383,14 @@
+@@ -387,7 +402,14 @@
      response_count = int'(meta_words[3]);
      hold_beats = int'(meta_words[4]);
      loaded_case = name;
@@ -70,7 +70,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
        report_error($sformatf("case %s is larger than the bench arrays", name));
        finish_bench();
      end
-@@ -381,6 +403,16 @@
+@@ -400,6 +422,16 @@
        $readmemh({folder, "results.hex"}, result_words, 0, result_count - 1);
      if (response_count > 0)
        $readmemh({folder, "responses.hex"}, response_words, 0, response_count - 1);
@@ -87,7 +87,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
  
      result_ops = 0;
      response_ops = 0;
-@@ -401,6 +433,10 @@
+@@ -420,6 +452,10 @@
      result_count = 0;
      response_count = 0;
      hold_beats = 0;
@@ -98,7 +98,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
      loaded_case = name;
    endtask
  
-@@ -716,7 +752,12 @@
+@@ -738,7 +774,12 @@
                                 result_count, loaded_case));
        end else begin
          results_checked = results_checked + 1;
@@ -112,7 +112,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
            report_error($sformatf("result %0d of case %s: got %h, expected %h (lanes %b differ)", results_seen,
                                   loaded_case, res_data, result_words[results_seen],
                                   differing_lanes(res_data, result_words[results_seen])));
-@@ -1324,7 +1365,7 @@
+@@ -1440,7 +1481,7 @@
      logic [31:0] second_count;
      initial_reset();
      lite_write(ADDRESS_CONTROL, 32'h1, 4'hF);
@@ -121,7 +121,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
      load_case("random_2");
      start_engine(1'b0);
      wait_results_fraction(1, 3);
-@@ -1627,7 +1668,7 @@
+@@ -1743,7 +1784,7 @@
      lite_write(ADDRESS_CONTROL, 32'h0, 4'h2);
      expect_register(ADDRESS_CONTROL, 32'h0, "after writing 0 with cfg_wstrb 2");
      lite_write(ADDRESS_PROFILE, 32'hFFFF_FFFF, 4'hF);
@@ -130,7 +130,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
  
      // address and data apart, in both orders
      lite_write_apart(ADDRESS_CONTROL, 32'h1, 1'b1, 0);
-@@ -1645,7 +1686,7 @@
+@@ -1761,7 +1802,7 @@
        expect_register(unlisted[i], 32'h0, $sformatf("unlisted address 0x%03h after a write", unlisted[i]));
      end
      expect_register(ADDRESS_CONTROL, 32'h0, "after writes to unlisted addresses");
@@ -139,7 +139,7 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
      expect_register(ADDRESS_BIN_COUNT, 32'h0, "after writes to unlisted addresses");
  
      // ring levels with no lane started
-@@ -1721,6 +1762,339 @@
+@@ -1838,6 +1879,339 @@
      lite_write(ADDRESS_CONTROL, 32'h0, 4'hF);
    endtask
  
@@ -476,28 +476,19 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
 +    expect_register(ADDRESS_ID, ID_VALUE, "after an AXI4-Lite reset during an aligned run");
 +  endtask
 +
-   // MAIN
-   initial begin : main
-     string test_name;
-@@ -1815,6 +2189,8 @@
-       test_name = "ops";
-     if (!$value$plusargs("case=%s", case_name))
-       case_name = "";
-+    if (!$value$plusargs("cases=%s", case_folder))
-+      case_folder = "tests/cases/";
-     if (!$value$plusargs("seed=%d", seed))
-       seed = 1;
-     if (!$value$plusargs("gaps=%d", gaps_pct))
-@@ -1825,7 +2201,7 @@
+   // BENCH STATE
+   // Every test starts from idle ports and a cleared bench, the second test of a run as well.
+   task automatic clear_bench();
+@@ -1924,7 +2298,7 @@
      issue_random = xorshift(stream_random ^ 32'h5A5A_0F0F);
      result_random = xorshift(issue_random ^ 32'h3C3C_F0F0);
      response_random = xorshift(result_random ^ 32'h0123_4567);
--    cycle_limit = (test_name == "reset_min") ? 200000 : 100000;
-+    cycle_limit = (test_name == "reset_min" || test_name == "bypass_align") ? 200000 : 100000;
+-    cycle_limit = cycle + ((test_name == "reset_min") ? 200000 : 100000);
++    cycle_limit = cycle + ((test_name == "reset_min" || test_name == "bypass_align") ? 200000 : 100000);
  
      if (test_name == "reset_core" && gaps_pct == 0)
        gaps_pct = 30;
-@@ -1862,6 +2238,8 @@
+@@ -1967,6 +2341,8 @@
        run_reset_min(seed);
      end else if (test_name == "regs") begin
        run_registers();
@@ -506,3 +497,12 @@ diff -ruN orig/tb/jilin_bsp_tb.sv edit/tb/jilin_bsp_tb.sv
      end else begin
        report_error($sformatf("unknown test %s", test_name));
      end
+@@ -1995,6 +2371,8 @@
+       test_name = "ops";
+     if (!$value$plusargs("case=%s", case_name))
+       case_name = "";
++    if (!$value$plusargs("cases=%s", case_folder))
++      case_folder = "tests/cases/";
+     if (!$value$plusargs("seed=%d", seed))
+       seed = 1;
+     if (!$value$plusargs("gaps=%d", gaps_pct))

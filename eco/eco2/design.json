@@ -61,7 +61,7 @@
       "+test=reset_lite +seed=5",
       "+test=reset_min +seed=3",
       "+test=workload +case=workload",
-      "+test=regs",
+      "+test=regs +then=stopped",
       "+test=write_priority +cases=build/eco/eco2/src/tests/cases"
     ]
   },

@@ -10,7 +10,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  from .cabac import H265, H266, RANGE_TAB_LPS
  from .script import ABSENT, ALL, Builder, ScriptError, random_entry
  
-@@ -686,6 +686,96 @@
+@@ -867,6 +867,96 @@
      return case
  
  
@@ -107,7 +107,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  # AFTER RESET
  
  def after_reset_case(seed):
-@@ -701,6 +791,9 @@
+@@ -883,6 +973,9 @@
      "latency": lambda: latency_case(7),
      "workload": lambda: workload_case(80),
      "after_reset": lambda: after_reset_case(5),

@@ -1,7 +1,7 @@
 diff -ruN a/tb/jilin_bsp_tb.sv b/tb/jilin_bsp_tb.sv
 --- a/tb/jilin_bsp_tb.sv
 +++ b/tb/jilin_bsp_tb.sv
-@@ -22,6 +22,11 @@
+@@ -31,6 +31,11 @@
    localparam int DMA_SETTLE = 8;           // cycles for the input buffer to empty into the rings
    localparam int DMA_POLL = 128;
    localparam int RESULT_DUTY = 8;          // res_ready low one cycle in this many
@@ -13,7 +13,7 @@ diff -ruN a/tb/jilin_bsp_tb.sv b/tb/jilin_bsp_tb.sv
  
    localparam logic [11:0] ADDRESS_ID = 12'h000;
    localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
-@@ -31,7 +36,7 @@
+@@ -40,7 +45,7 @@
    localparam logic [11:0] ADDRESS_BIN_COUNT = 12'h014;
    localparam logic [11:0] ADDRESS_CYCLE_COUNT = 12'h018;
    localparam logic [11:0] ADDRESS_RING_LEVEL = 12'h020;
@@ -22,7 +22,7 @@ diff -ruN a/tb/jilin_bsp_tb.sv b/tb/jilin_bsp_tb.sv
  
    localparam logic [3:0] OP_NONE = 4'h0;
    localparam logic [3:0] OP_CTX_RUN = 4'h1;
-@@ -355,12 +360,13 @@
+@@ -366,12 +371,13 @@
    int           response_count;
    int           hold_beats;
    string        loaded_case;
@@ -37,7 +37,7 @@ diff -ruN a/tb/jilin_bsp_tb.sv b/tb/jilin_bsp_tb.sv
      $readmemh({folder, "meta.hex"}, meta_words);
      beat_count = int'(meta_words[0]);
      op_count = int'(meta_words[1]);
-@@ -1708,6 +1714,213 @@
+@@ -1838,6 +1844,213 @@
      lite_write(ADDRESS_CONTROL, 32'h0, 4'hF);
    endtask
  
@@ -248,19 +248,10 @@ diff -ruN a/tb/jilin_bsp_tb.sv b/tb/jilin_bsp_tb.sv
 +    priority_full();
 +  endtask
 +
-   // MAIN
-   initial begin : main
-     string test_name;
-@@ -1802,6 +2015,8 @@
-       test_name = "ops";
-     if (!$value$plusargs("case=%s", case_name))
-       case_name = "";
-+    if (!$value$plusargs("cases=%s", case_root))
-+      case_root = "tests/cases";
-     if (!$value$plusargs("seed=%d", seed))
-       seed = 1;
-     if (!$value$plusargs("gaps=%d", gaps_pct))
-@@ -1849,6 +2064,8 @@
+   // BENCH STATE
+   // Every test starts from idle ports and a cleared bench, the second test of a run as well.
+   task automatic clear_bench();
+@@ -1967,6 +2180,8 @@
        run_reset_min(seed);
      end else if (test_name == "regs") begin
        run_registers();
@@ -269,3 +260,12 @@ diff -ruN a/tb/jilin_bsp_tb.sv b/tb/jilin_bsp_tb.sv
      end else begin
        report_error($sformatf("unknown test %s", test_name));
      end
+@@ -1995,6 +2210,8 @@
+       test_name = "ops";
+     if (!$value$plusargs("case=%s", case_name))
+       case_name = "";
++    if (!$value$plusargs("cases=%s", case_root))
++      case_root = "tests/cases";
+     if (!$value$plusargs("seed=%d", seed))
+       seed = 1;
+     if (!$value$plusargs("gaps=%d", gaps_pct))

@@ -110,9 +110,6 @@ order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
 
 ## Known weaknesses
 
-- A stopped decoder (after a terminate bin of 1) leaves the specification's
-  rules in two extreme cases that no stream produces. The bench stops at the
-  last point where the two agree.
 - The cell count is 1.8 times the plan's estimate, mainly from the lanes.
 - About 40% of a lane's cells lie in its own tile (`make lanes`); regions that
   held them there cost wire length and setup (`runs/lane-locality.rst`).
@@ -124,6 +121,9 @@ order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
 - The flow's two-corner sessions give `lite_clk` the wrong latency; the
   closure repairs one corner a session on extracted parasitics.
 - Three mutants of the seed-7 draw change no port and cannot be caught.
+- One mutant of the sign-off draw (bit 0 of the range that a terminate bin
+  of 1 keeps, stuck at 0) changes only bins that the interface leaves
+  undefined after a stop, so no bench run can catch it.
 - Results of one lane leave the packer at most every other cycle, which
   halves back-to-back RAW and bypass runs to one lane.
 - eco1's per-run exemption (`NOALIGN`) awaits the customer's profile
@@ -166,9 +166,8 @@ order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
   cycles in the four-start test), because the derivative keeps the base's
   arbitration (design review D11).
 - jilin_bsp8: twelve scan chains of 778 flops and four of 592 or 593.
-- jilin_bsp8 revisions: the second test of a shared bench run (`+then=`)
-  runs without the first test's gaps, back-pressure and case; only the seed
-  is shared.
+- The second test of a shared bench run (`+then=`) runs without the first
+  test's gaps, back-pressure and case; only the seed is shared.
 - jilin_bsp8_eco1: no mutant of the sign-off draw falls in the new eco1
   logic; hand-made faults in a scratch copy (alignment tied off in lanes 6
   and 7, `NOALIGN` inverted, `PROFILE` kept through either reset, the old
