@@ -389,7 +389,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 885330f, after the data clock gates that the
-first routed pass called for. The outline stays as the first synthesis set
+first routed pass called for. The one later change is the lane decoder's
+range on a terminate bin of a stopped decoder (commit 60c67c9). The outline stays as the first synthesis set
 it at 46% utilization:
 
 .. list-table::
