@@ -257,3 +257,23 @@ specification's uncertainty. Records of the runs are beside this file.
      - 
      - 
      - bsp8-eco.rst
+   * - base from the mended RTL, empty build, ``make signoff ECO_VIEWS=``
+     - 08ce68c
+     - sign-off (``--record``), own checks; skew check fails (84.4 ps at SS)
+     - +15.9 (SS)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 (DRC beyond stock)
+     - 11,257
+     - stopped-decoder.rst
+   * - jilin_bsp8 from the mended RTL, empty build
+     - 08ce68c
+     - global route
+     - +11.9 after the tree's repair (estimate)
+     - 0
+     - -23.8 (SS) before the closure
+     - 0
+     - 
+     - 
+     - stopped-decoder.rst

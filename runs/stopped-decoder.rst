@@ -1,0 +1,193 @@
+Stopped decoder
+===============
+
+Cause
+-----
+
+After a terminate bin of 1 the decoder is stopped: its offset is at or above
+its range, and the interface defines only three outcomes from then on. Every
+``TERM`` returns 1, the first bin of one later ``CTX_RUN`` is the LPS with
+its context update, and the first bin of one later ``BYP_RUN`` is 1.
+
+Stage B of ``bsp_lane_decoder`` gave a terminate bin of 1 the range minus 2
+and kept the offset. On a decoder that was already stopped every further
+``TERM`` took 2 more from the 9-bit range. After range/2 + 1 of them the range
+wrapped from 0 to 510 and a ``TERM`` returned 0. Before that, once offset minus
+range plus the LPS range passed 511, stage A read bit 9 of that sum as a
+borrow and a ``CTX_RUN`` returned the MPS with the MPS update. Lane 0 stopped
+at range 462 gave the MPS after 214 ``TERM``, with an H.265 state of 0 to 5.
+The fault is in every lane of every revision, and in releases 1.0 and 1.1.
+
+Fix
+---
+
+Stage B keeps ``range_q`` on a terminate bin of 1 when the decoder is already
+stopped (``offset_less_range[9]`` clear), commit 60c67c9. A running decoder
+always has its offset below its range, so nothing else changes. The reference
+model keeps range and offset on a stopped lane's terminate bin, and the case
+generator no longer walks a stopped range down by 2 a bin. Its ops_h265 block
+that reached the 9-bit offset limit that way is gone, since the mended
+decoder cannot reach that point.
+
+The bench's new case ``stopped`` (six and eight lanes) stops every lane three
+times on both codecs, gives each 200 to 300 further ``TERM`` (more than half
+the range, and 214 for lane 0 at range 462) and then one context-coded bin
+with an H.265 state of 0 to 5 or one bypass bin, each checked against the
+model, with ``STATUS`` compared after every ``SYNC`` of all lanes. The
+revisions run it after an existing test in the same bench run (``+then=``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decoder
+     - Six lanes
+     - Eight lanes
+   * - 5d05518 (before)
+     - ``result 252 of case stopped: ... (lanes 00010101 differ)``, 20
+       errors, BENCH FAIL
+     - ``result 252 of case stopped: ... (lanes 01010101 differ)``, BENCH
+       FAIL
+   * - 60c67c9 (mended)
+     - 839 results and 16 responses compared, 0 errors, BENCH PASS
+     - 850 results and 20 responses compared, 0 errors, BENCH PASS
+
+With the error limit lifted, the old decoder also gives the MPS and the MPS
+update on the ``CTX_RUN`` of the even lanes.
+
+Sign-off of the sources
+-----------------------
+
+``signoff run ... --only lock,design,bench,coverage,mutants`` at 7059c63:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Bench
+     - Coverage
+     - Mutants (all, control)
+   * - jilin_bsp, jilin_bsp_eco1, jilin_bsp_eco2
+     - 15 of 15
+     - 3 of 3
+     - 29 of 30, 20 of 20
+   * - jilin_bsp8
+     - 15 of 15
+     - 3 of 3
+     - 29 of 30, 19 of 20
+   * - jilin_bsp8_eco1, jilin_bsp8_eco2
+     - 15 of 15
+     - 3 of 3
+     - 29 of 30, 20 of 20
+
+The mutant that survives in every draw is bit 0 of the range that a
+terminate bin of 1 keeps, stuck at 0. It lowers an odd range by 1 at a stop,
+which changes only bins that the interface leaves undefined, and the
+reference model refuses those. The control survivor of jilin_bsp8 (lane 7's
+``bound_address``) is the one of release 1.1. ``make selftest``,
+``selftest8``, ``xcheck`` and every revision's xcheck pass, and the refill-wait
+checks give 2 cycles (eco2) and 3 cycles at four lanes a bank (the
+derivative's eco2). ``make ci`` passed in a clean clone of 9002960 with an
+empty HOME in 22:51.
+
+Layout
+------
+
+The base was laid out again in an empty build folder (``make final``, 8
+threads), with the stages started at commit 08ce68c; no stage input changed
+after it. The derivative's stages up to global route ran beside it
+(``make bsp8-grt``), and the clean-clone CI run beside the route, so the
+base's wall time of 5:18 from empty to ``final.odb`` is about twice the
+release run's 2:40. ``final.odb`` has the SHA-256 a5665402...10b1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (flow's own view, SS unless named)
+     - Release 1.0 (9c21a20)
+     - Mended (08ce68c)
+   * - after the tree's repair: setup, hold
+     - 
+     - +18.6, +16.4 ps (FF hold -40.5 before the closure)
+   * - detailed route: setup, hold
+     - 
+     - +17.2, +12.0 ps
+   * - closure: setup SS, hold SS, hold FF
+     - 
+     - +15.9, +14.5, +4.5 ps
+   * - cells at the own Vt check, SLVT share
+     - 89,016, 5.5%
+     - 88,519, 4.7%
+   * - register clock arrival at SS, skew check
+     - 250.4 to 320.6 ps, 70.1 ps, pass
+     - 256.2 to 340.6 ps, 84.4 ps, FAIL (limit 80)
+
+The skew check fails at SS::
+
+  slow: 9185 registers of clk, arrival 256.2 to 340.6 ps
+  slow: 52 registers of lite_clk, arrival 298.9 to 303.2 ps
+  slow: 9237 registers of both clocks, mean 295.6 ps, skew 84.4 ps (limit 80)
+  FAIL skew at slow is 84.4 ps
+  slow: derated spread 114.2 ps over registers, 114.2 ps with the SRAM pins
+
+Of the 485 registers later than release 1.0's latest (320.6 ps), 152 are in
+lane 5's window and 11 in its decoder, 73 in lane 2's window, and the rest
+in stream bank 1 (refill data, last flags and read pointer), the stream
+input's write pointers and the packer. The latest sit on
+``clknet_leaf_44_g_lane[5].u_lane/lane_clk`` at 340.6 ps. The tree was built
+by the same scripts as release 1.0's, on the placement of the new netlist,
+and its late branches were not balanced by the flow's clock balance step.
+
+``make signoff ECO_VIEWS=`` ran the sign-off command with ``--record`` on
+the base alone, beside its own checks::
+
+  SIGNOFF PASS jilin_bsp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.0
+     - Mended
+   * - setup at SS, TT, FF (ps)
+     - +19.4, +140.2, +196.6
+     - +15.9, +165.9, +234.8
+   * - hold at SS, TT, FF (ps)
+     - +21.2, +14.5, +8.5
+     - +14.5, +13.0, +4.5
+   * - clock skew, port skew (ps)
+     - 
+     - 84.4, 54.8
+   * - IR drop
+     - 2.82%
+     - 2.82%
+   * - cell area, synthesized cells
+     - 11,302.9 um2, 88,854
+     - 11,257.0 um2, 87,875
+   * - power on the workload
+     - 44.87 mW
+     - 44.94 mW
+   * - mutants, control mutants
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+The sign-off command has no skew bar, so its verdict stands beside the
+failed own check, and the base is not signed off for a release. The own
+checks printed::
+
+  VT CHECK PASSED: SLVT 4.7% of 88519 cells, limit 32%
+  OUTLINE CHECK PASSED
+  scan chains: 583 584 583 584 583 584 583 584 583 584 583 584 558 559 559 559, 9237 of 9237 scan flops
+  FLOORPLAN CHECK PASSED
+  ratio idle to workload 10.3%, limit 15%, SS corner, extracted parasitics
+
+Not run
+-------
+
+- The fast corner's skew, because the skew check stops at the first corner
+  that fails.
+- The ECO stages of eco1 and eco2 on the new base, their sign-off and own
+  checks, and the release bars of any revision. Release 1.2 is not declared.
+- The derivative's detailed route, closure, setup stage, sign-off and its
+  revisions' ECO stages. Its revisions still check their start against
+  release 1.1's record, which the mended derivative will replace.
+- The idle power, scan shift and netlist four-state checks: OWNRESULT

@@ -22,47 +22,52 @@ the hand-off views in `doc/integration.rst`. Runs and their records are in
 
 ## Status
 
-Release 1.0 stands for the base, eco1 and eco2, all from commit 9c21a20. On a
-new machine, in a fresh checkout with an empty `build/`, the base and both
-revisions were rebuilt to GDS, signed off with `--record`, run once more under
-the release bars (`signoff run ... --release`) and given their views. Every
-figure below comes from that run, and its record is `runs/release.rst`.
+The lane decoder was mended at commit 60c67c9: a terminate bin of 1 on a
+decoder that is already stopped keeps its range, so every later `TERM`
+returns 1 and the first bin of a later run is the one that the interface
+defines, however many `TERM` came after the stop. The bench's `stopped` case
+fails on the old decoder and passes on the mended one at six and eight lanes
+(`runs/stopped-decoder.rst`). Releases 1.0 and 1.1 below hold the fault. Each
+revision is laid out again from the mended RTL, towards release 1.2 (the
+base, eco1 and eco2) and release 1.3 (`jilin_bsp8` and its revisions):
 
-- base: SIGNOFF PASS under the release bars, and every own script passes.
-  Its figures equal those of the first release run (commit 17ff4e4) in every
-  digit.
-- eco1: SIGNOFF PASS under the release bars (149 instances added, none
-  moved), and every own script passes.
-- eco2: SIGNOFF PASS under the release bars (33 instances added, none
-  moved), and every own script passes, the bound on the longest refill wait
-  included.
+- base: laid out again from an empty `build/` (stages started at commit
+  08ce68c, whose stage inputs equal those of this commit). `make signoff`
+  for the base alone: SIGNOFF PASS with `--record` (setup +15.9 ps at SS,
+  hold +4.5 ps at FF, IR 2.82%), but the project's skew check FAILS: 84.4 ps at SS
+  against the specification's 80 (registers of `clk` from 256.2 to
+  340.6 ps, release 1.0 70.1 ps), with lane 5's gated clock leaves, stream
+  bank 1 and the packer latest, so the base is not signed off and this
+  layout is not released. The fast corner's skew was not measured, because
+  the check stops at the first corner that fails.
+- eco1, eco2: their ECO stages were not run on the new base database.
+- jilin_bsp8: the new run from the mended RTL reached global route with no
+  overflow (setup +11.9 ps at SS after the tree's repair) and stops there
+  until the base is closed, since its route needs the machine alone.
 
-The eight-lane derivative `jilin_bsp8` (same RTL at `LANES = 8`, ten SRAMs,
-its own outline of 256.608 by 160.38 um) is signed off: SIGNOFF PASS with
-`--record` on the final database of commit 32e226b (setup +10.4 ps at SS,
-hold +7.4 ps at FF, IR 2.71%), and SIGNOFF PASS again under the release
-bars (`signoff run ... --release`, record compared). Release 1.1 is that
-database, whose layout comes from commit 32e226b and whose records are in
-the commit that declares it. Every own
-script passes on it, idle power at 7.6% of the workload's included. Its build began in an empty build folder, and the record of
-its run, its setup repair and its sign-off is `runs/bsp8.rst`. Release 1.0 is
-untouched: every stage stamp of the base and both revisions is equal at
-9c21a20 and at 201dd9b.
+Release 1.0 (the base, eco1 and eco2, commit 9c21a20, `runs/release.rst`)
+was rebuilt on a new machine from an empty `build/`, signed off with
+`--record` and under the release bars (`signoff run ... --release`), and
+given its views: SIGNOFF PASS for all three, every own script passing (eco1
+149 instances added, eco2 33, none moved).
+
+Release 1.1 is the eight-lane derivative `jilin_bsp8` (same RTL at
+`LANES = 8`, ten SRAMs, its own outline of 256.608 by 160.38 um), whose
+layout comes from commit 32e226b: SIGNOFF PASS with `--record` (setup
++10.4 ps at SS, hold +7.4 ps at FF, IR 2.71%) and under the release bars,
+every own script passing, idle power at 7.6% of the workload's included
+(`runs/bsp8.rst`). A rebuild from an empty build folder at f889a12 gave the
+same `final.odb` byte for byte.
 
 The derivative's revisions `jilin_bsp8_eco1` (bypass alignment, `ID`
 0x4253_3802) and `jilin_bsp8_eco2` (DMA write priority, `ID` 0x4253_3803)
-are in progress towards release 1.2 (`runs/bsp8-eco.rst`). Their sources,
-eight-lane cases and bench pass sign-off's lock, design, bench, coverage and
-mutant checks, and eco2's refill-wait check passes at four lanes a bank
-(refill 3 cycles, write 4, the four-start write wait down from 184 cycles).
-Their ECO stages start only from release 1.1's `final.odb`, whose SHA-256 is
-recorded in `runs/bsp8/release-1.1.sha256`, and were judged at placement on
-it. Hold repair, the detailed routes, sign-off, views and release 1.2 are not
-yet run. Release 1.1 was rebuilt from an empty build folder at f889a12 as one
-`make bsp8-signoff` (SIGNOFF PASS with `--record`, every own check passing,
-5:36:38) and then `make bsp8-release` (SIGNOFF PASS, record compared): its
-`final.odb` equals the released database byte for byte and its recorded
-figures are unchanged.
+were judged at placement on release 1.1's `final.odb` (`runs/bsp8-eco.rst`),
+and their sources, eight-lane cases and bench pass sign-off's lock, design,
+bench, coverage and mutant checks with the mended decoder. Their ECO stages
+still start only from the database recorded in
+`runs/bsp8/release-1.1.sha256`, so they wait for the mended derivative's
+`final.odb` and a new start record. Hold repair, their detailed routes,
+sign-off and views are not run.
 
 ![Derivative placement by lane](runs/bsp8/lanes.png)
 
@@ -73,7 +78,9 @@ its congestion map).
 
 ## Targets and measured results
 
-Figures of the base and revisions are from the release run at commit 9c21a20
+Figures of the mended base are from its layout of commit 08ce68c and its
+`make signoff ECO_VIEWS=` (`runs/stopped-decoder.rst`). The release columns
+hold the stopped-decoder fault. Figures of release 1.0 are from the release run at commit 9c21a20
 (`runs/release.rst`, `runs/signoff.csv`), those of jilin_bsp8 from its
 sign-off at 32e226b (`runs/bsp8.rst`), and those of its revisions from the
 runs of commits 78c7f53 and e350d7a and the stage sessions of df2e217
@@ -82,27 +89,27 @@ SRAMs have typical-only timing views, derated by 10%, so every figure that
 rests on them is an estimate. Setup is the worst functional path and hold the
 worst of both modes.
 
-| Target | Specification | Base | eco1 | eco2 | jilin_bsp8 (32e226b, runs/bsp8.rst) | jilin_bsp8_eco1 (runs/bsp8-eco.rst) | jilin_bsp8_eco2 (runs/bsp8-eco.rst) |
-|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, release bars | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 32e226b layout) | not run yet; lock, design, bench, coverage, mutants pass (78c7f53) | not run yet; lock, design, bench, coverage, mutants pass (e350d7a) |
-| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps | +10.4 SS, +170.0 TT, +234.8 FF ps | not routed yet; touched paths +41.8 ps at SS on placement estimates | not routed yet; touched paths +53.6 ps at SS on placement estimates |
-| Hold slack | 8 ps uncertainty | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps | +23.5 SS, +17.5 TT, +7.4 FF ps | not routed yet | not routed yet |
-| Skew | within 80 ps, both clocks | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps | 54.2 SS, 38.5 FF ps; SRAM pins -21.2 to +25.0 ps from the mean | not run | not run |
-| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | pass | pass | sdc, constrained, clocks, exceptions pass | not run | not run |
-| Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 | same (frozen) | same (frozen) | 256.608 x 160.38 um, 41,155 um2, 46.3% utilization | frozen, 41,155 um2 | frozen, 41,155 um2 |
-| Static IR drop | within 3% per rail | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.71% VSS, 2.38% VDD | not run | not run |
-| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | pass | every item passes | every item passes | not run | not run |
-| DRC, LVS | no class beyond a stock block's | pass (69 of 345 windows) | pass | pass | pass (89 of 442 windows) | not run | not run |
-| SLVT share | at most 32% | 5.5% | 5.5% | 5.5% | 1.2% | not run | not run |
-| Idle power | within 15% of workload | 9.9% at SS | 9.9% at SS | 9.9% at SS | 7.6% at SS, extracted parasitics | not run | not run |
-| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% | 86.8% | 84.6% over 33,423 cycles, over 4 bins a cycle | 84.6% (bench, eight lanes) | 84.6% over 33,423 cycles |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; mutants 100%, control 95% | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 |
-| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | not run | not run |
-| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL passes; netlist not run | RTL passes; netlist not run |
-| ECO instances | at most 400 | | 149 (none moved) | 33 | | 182 after edit and size (none moved), before hold repair | 30 after edit (none moved), before hold repair |
-| Longest refill wait | 2 cycles (eco2) | | | 2 cycles (workload and write priority test) | |  | 3 cycles at four lanes a bank (limit 3): workload, write priority and four-start tests |
-| Longest DMA write wait | measured (derivative) | 6 cycles (workload) | | | 8 cycles workload, 184 cycles four-start test |  | 4 cycles on the workload and the four-start test |
-| Cells | about 50,000 planned | 88,854 synthesized, 89,016 placed | 87,808 synthesized, 89,165 placed | 88,534 synthesized | 114,596 synthesized, 114,570 final; 228,000 planned |  |  |
+| Target | Specification | Base, mended (08ce68c layout, runs/stopped-decoder.rst) | Base, release 1.0 | eco1, release 1.0 | eco2, release 1.0 | jilin_bsp8, release 1.1 (32e226b, runs/bsp8.rst) | jilin_bsp8_eco1 (runs/bsp8-eco.rst) | jilin_bsp8_eco2 (runs/bsp8-eco.rst) |
+|---|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS with --record (28 passed); not signed off, own skew check fails; release bars not run | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 32e226b layout) | not run yet; lock, design, bench, coverage, mutants pass (78c7f53) | not run yet; lock, design, bench, coverage, mutants pass (e350d7a) |
+| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +15.9 SS, +165.9 TT, +234.8 FF ps | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps | +10.4 SS, +170.0 TT, +234.8 FF ps | not routed yet; touched paths +41.8 ps at SS on placement estimates | not routed yet; touched paths +53.6 ps at SS on placement estimates |
+| Hold slack | 8 ps uncertainty | +14.5 SS, +13.0 TT, +4.5 FF ps | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps | +23.5 SS, +17.5 TT, +7.4 FF ps | not routed yet | not routed yet |
+| Skew | within 80 ps, both clocks | FAIL: 84.4 SS (own check); FF not measured; sign-off 84.4 | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps | 54.2 SS, 38.5 FF ps; SRAM pins -21.2 to +25.0 ps from the mean | not run | not run |
+| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | pass | pass | sdc, constrained, clocks, exceptions pass | not run | not run |
+| Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 (outline check passes) | 32,149 um2 | same (frozen) | same (frozen) | 256.608 x 160.38 um, 41,155 um2, 46.3% utilization | frozen, 41,155 um2 | frozen, 41,155 um2 |
+| Static IR drop | within 3% per rail | 2.82% (sign-off) | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.71% VSS, 2.38% VDD | not run | not run |
+| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | every item passes | pass | every item passes | every item passes | not run | not run |
+| DRC, LVS | no class beyond a stock block's | pass (drc 0 beyond stock, lvs 7 of 7) | pass (69 of 345 windows) | pass | pass | pass (89 of 442 windows) | not run | not run |
+| SLVT share | at most 32% | 4.7% of 88,519 cells | 5.5% | 5.5% | 5.5% | 1.2% | not run | not run |
+| Idle power | within 15% of workload | 10.3% at SS | 9.9% at SS | 9.9% at SS | 9.9% at SS | 7.6% at SS, extracted parasitics | not run | not run |
+| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% over 32,513 cycles | 86.8% | 86.8% | 84.6% over 33,423 cycles, over 4 bins a cycle | 84.6% (bench, eight lanes) | 84.6% over 33,423 cycles |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 29/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; mutants 100%, control 95% | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 |
+| Scan shift | every chain | SCANRES | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | not run | not run |
+| Four-state reset | no unknown control output | RTL passes; netlist XNETRES | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL passes; netlist not run | RTL passes; netlist not run |
+| ECO instances | at most 400 |  | | 149 (none moved) | 33 | | 182 after edit and size (none moved), before hold repair | 30 after edit (none moved), before hold repair |
+| Longest refill wait | 2 cycles (eco2) |  | | | 2 cycles (workload and write priority test) | |  | 3 cycles at four lanes a bank (limit 3): workload, write priority and four-start tests |
+| Longest DMA write wait | measured (derivative) | not run | 6 cycles (workload) | | | 8 cycles workload, 184 cycles four-start test |  | 4 cycles on the workload and the four-start test |
+| Cells | about 50,000 planned | 87,875 synthesized, 88,519 placed | 88,854 synthesized, 89,016 placed | 87,808 synthesized, 89,165 placed | 88,534 synthesized | 114,596 synthesized, 114,570 final; 228,000 planned |  |  |
 
 Views of each revision are written by `make views` (GDS, LEF, Liberty for SS,
 TT and FF, both netlists, SPEF per corner, SDC per mode, pin order). The pin
@@ -110,6 +117,12 @@ order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
 
 ## Known weaknesses
 
+- The base laid out from the mended RTL has 84.4 ps of clock skew at SS,
+  over the specification's 80, with lane 5's gated leaves latest
+  (`runs/stopped-decoder.rst`). It is not released, and the sign-off
+  command, which has no skew bar, passes it.
+- Releases 1.0 and 1.1 hold the stopped-decoder fault that commit 60c67c9
+  mends.
 - The cell count is 1.8 times the plan's estimate, mainly from the lanes.
 - About 40% of a lane's cells lie in its own tile (`make lanes`); regions that
   held them there cost wire length and setup (`runs/lane-locality.rst`).
