@@ -129,16 +129,17 @@ The skew check fails at SS::
   FAIL skew at slow is 84.4 ps
   slow: derated spread 114.2 ps over registers, 114.2 ps with the SRAM pins
 
-Of the 485 registers later than release 1.0's latest (320.6 ps), 152 are in
-lane 5's window and 11 in its decoder, 73 in lane 2's window, and the rest
-in stream bank 1 (refill data, last flags and read pointer), the stream
+A scratch query of the same arrivals, not kept in the project, found 485
+registers later than release 1.0's latest (320.6 ps): 152 in lane 5's window
+and 11 in its decoder, 73 in lane 2's window, and the rest in lane 2's queue,
+stream bank 1 (refill data, last flags and read pointer), the stream
 input's write pointers and the packer. The latest sit on
 ``clknet_leaf_44_g_lane[5].u_lane/lane_clk`` at 340.6 ps. The tree was built
-by the same scripts as release 1.0's, on the placement of the new netlist,
-and its late branches were not balanced by the flow's clock balance step.
+by the same scripts as release 1.0's, on the placement of the new netlist.
+Why these branches came out late was not examined in this run.
 
 ``make signoff ECO_VIEWS=`` ran the sign-off command with ``--record`` on
-the base alone, beside its own checks::
+the base alone, beside its own checks (30:12, 9.9 GB at most)::
 
   SIGNOFF PASS jilin_bsp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -179,6 +180,11 @@ checks printed::
   scan chains: 583 584 583 584 583 584 583 584 583 584 583 584 558 559 559 559, 9237 of 9237 scan flops
   FLOORPLAN CHECK PASSED
   ratio idle to workload 10.3%, limit 15%, SS corner, extracted parasitics
+  4 passed, 0 failed                   (netlist four-state check)
+  16 passed, 0 failed                  (scan shift)
+
+The RTL four-state check passed as well, and ``make signoff`` ended with
+exit status 2 on the failed skew check alone.
 
 Not run
 -------
@@ -190,4 +196,3 @@ Not run
 - The derivative's detailed route, closure, setup stage, sign-off and its
   revisions' ECO stages. Its revisions still check their start against
   release 1.1's record, which the mended derivative will replace.
-- The idle power, scan shift and netlist four-state checks: OWNRESULT

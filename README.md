@@ -104,8 +104,8 @@ worst of both modes.
 | Idle power | within 15% of workload | 10.3% at SS | 9.9% at SS | 9.9% at SS | 9.9% at SS | 7.6% at SS, extracted parasitics | not run | not run |
 | Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% over 32,513 cycles | 86.8% | 86.8% | 84.6% over 33,423 cycles, over 4 bins a cycle | 84.6% (bench, eight lanes) | 84.6% over 33,423 cycles |
 | Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 29/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; mutants 100%, control 95% | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 |
-| Scan shift | every chain | SCANRES | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | not run | not run |
-| Four-state reset | no unknown control output | RTL passes; netlist XNETRES | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL passes; netlist not run | RTL passes; netlist not run |
+| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | not run | not run |
+| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL passes; netlist not run | RTL passes; netlist not run |
 | ECO instances | at most 400 |  | | 149 (none moved) | 33 | | 182 after edit and size (none moved), before hold repair | 30 after edit (none moved), before hold repair |
 | Longest refill wait | 2 cycles (eco2) |  | | | 2 cycles (workload and write priority test) | |  | 3 cycles at four lanes a bank (limit 3): workload, write priority and four-start tests |
 | Longest DMA write wait | measured (derivative) | not run | 6 cycles (workload) | | | 8 cycles workload, 184 cycles four-start test |  | 4 cycles on the workload and the four-start test |
