@@ -12,7 +12,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route closure final skew vt outline lanes images ci-flow ci floorplan-check clean-flow cases selftest xcheck
+.PHONY: synth floorplan place cts grt route closure trim final skew vt outline lanes images ci-flow ci floorplan-check clean-flow cases selftest xcheck
 
 # STAGE INPUTS
 # A stage runs again when the content of its inputs or of an earlier stage's inputs changes, not
@@ -28,6 +28,7 @@ CTS_INPUTS = flow/clock_tree.tcl flow/clock_balance.tcl flow/timing_repair.tcl f
 GRT_INPUTS = flow/global_route.tcl
 ROUTE_INPUTS =
 CLOSURE_INPUTS = flow/closure.tcl flow/modes.tcl constraints/shift.sdc
+TRIM_INPUTS = flow/skew_trim.tcl
 FINAL_INPUTS = flow/final_report.tcl
 
 # stamp(stage, earlier stamp, inputs, settings)
@@ -45,7 +46,8 @@ $(eval $(call stamp,cts,place,$(CTS_INPUTS)))
 $(eval $(call stamp,grt,cts,$(GRT_INPUTS)))
 $(eval $(call stamp,route,grt,$(ROUTE_INPUTS)))
 $(eval $(call stamp,closure,route,$(CLOSURE_INPUTS)))
-$(eval $(call stamp,final,closure,$(FINAL_INPUTS)))
+$(eval $(call stamp,trim,closure,$(TRIM_INPUTS)))
+$(eval $(call stamp,final,trim,$(FINAL_INPUTS)))
 
 .PHONY: FORCE
 FORCE:
@@ -58,6 +60,7 @@ cts: $(FLOW_WORK)/cts.odb
 grt: $(FLOW_WORK)/grt.odb
 route: $(FLOW_WORK)/routed.odb
 closure: $(FLOW_WORK)/closed.odb
+trim: $(FLOW_WORK)/trimmed.odb
 final: $(FLOW_WORK)/final.odb
 
 $(FLOW_WORK)/synth.v: $(STAMPS)/synth
@@ -93,8 +96,8 @@ $(FLOW_WORK)/routed.odb: $(STAMPS)/route $(FLOW_WORK)/grt.odb
 # POST-ROUTE CLOSURE
 # Threshold swap, slew and hold repair on extracted parasitics, then a new detailed route. Three
 # sessions run one corner each: swap, slew and hold at SS, slew and hold at FF with the route, and a
-# report at SS. The result is the 5_route.odb of the ORFS variant "closed", from which the finish
-# stage runs.
+# report at SS. The result is the 5_route.odb of the ORFS variant "closed", from which the skew trim
+# runs.
 CLOSED_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/jilin_bsp/closed
 CLOSED_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/jilin_bsp/closed
 CLOSURE = $(ORFS) FLOW_VARIANT=closed run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl
@@ -111,13 +114,31 @@ $(FLOW_WORK)/closed.odb: $(STAMPS)/closure $(FLOW_WORK)/routed.odb
 	  CLOSURE_INPUT=$(CLOSED_RESULTS)/5_route.odb
 	cp $(CLOSED_RESULTS)/5_route.odb $@
 
-# The finish stage of the closed variant must not look behind its 5_route files, which no ORFS rule
+# SKEW TRIM
+# Clock buffers and gates of the closed database step one threshold flavour on extracted parasitics
+# at SS, towards a narrower register spread (flow/skew_trim.tcl): one session extracts, the next trims.
+# No cell moves and no wire changes.
+# The result is the 5_route.odb of the ORFS variant "trimmed", from which the finish stage runs.
+TRIMMED_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/jilin_bsp/trimmed
+TRIMMED_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/jilin_bsp/trimmed
+TRIM = $(ORFS) FLOW_VARIANT=trimmed run RUN_SCRIPT=$(CURDIR)/flow/skew_trim.tcl CORNERS=slow \
+	TRIM_INPUT=$(abspath $(FLOW_WORK)/closed.odb)
+
+$(FLOW_WORK)/trimmed.odb: $(STAMPS)/trim $(FLOW_WORK)/closed.odb
+	mkdir -p $(TRIMMED_RESULTS)
+	rm -f $(TRIMMED_RESULTS)/*
+	cp $(CLOSED_RESULTS)/5_route.sdc $(TRIMMED_RESULTS)/5_route.sdc
+	$(TRIM) TRIM_STEP=extract RUN_LOG_NAME_STEM=5_5_trim_extract
+	$(TRIM) TRIM_STEP=trim RUN_LOG_NAME_STEM=5_5_trim TRIM_OUTPUT=$(TRIMMED_RESULTS)/5_route.odb
+	cp $(TRIMMED_RESULTS)/5_route.odb $@
+
+# The finish stage of the trimmed variant must not look behind its 5_route files, which no ORFS rule
 # makes, so make takes them as old (-o).
-$(FLOW_WORK)/final.odb: $(STAMPS)/final $(FLOW_WORK)/closed.odb
-	rm -f $(CLOSED_RESULTS)/6_* $(CLOSED_LOGS)/6_*
-	$(ORFS) FLOW_VARIANT=closed -o $(CLOSED_RESULTS)/5_route.odb -o $(CLOSED_RESULTS)/5_route.sdc finish
-	cp $(CLOSED_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
-	cp $(CLOSED_RESULTS)/6_final.odb $@
+$(FLOW_WORK)/final.odb: $(STAMPS)/final $(FLOW_WORK)/trimmed.odb
+	rm -f $(TRIMMED_RESULTS)/6_* $(TRIMMED_LOGS)/6_*
+	$(ORFS) FLOW_VARIANT=trimmed -o $(TRIMMED_RESULTS)/5_route.odb -o $(TRIMMED_RESULTS)/5_route.sdc finish
+	cp $(TRIMMED_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
+	cp $(TRIMMED_RESULTS)/6_final.odb $@
 
 # ROUTED CHECKS
 ROUTED_DB ?= $(FLOW_WORK)/final.odb

@@ -206,7 +206,8 @@ Python 3.11. `make images` also needs Debian's `xvfb` and ImageMagick.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | flow stages, each saving its database under `build/flow/` |
 | `make closure` | threshold swap, slew and hold repair after routing, one corner a session |
-| `make final` | fill, final report and GDS from the closed database |
+| `make trim` | skew trim of the closed database: clock buffers and gates step one threshold flavour on extracted parasitics at SS, nothing moves |
+| `make final` | fill, final report and GDS from the trimmed database |
 | `make signoff` | the whole sign-off command on the base and both revisions (figures into `runs/signoff.csv`) and every own check, after `make final`, `make eco1` and `make eco2` |
 | `make skew`, `vt`, `outline`, `lanes`, `idle-power`, `scan-sim`, `xcheck-netlist`, `eco2-refill-wait` | own checks of targets that sign-off does not measure |
 | `make views` | hand-off views under `build/views/` and of each revision, and the pin comparison |
