@@ -225,6 +225,14 @@ together, at SS and at FF. We measure it on the extracted layout as the spread
 of the mean of the early and late arrival at each register's clock pin, which
 is the arrival that the port budgets count from.
 
+The flow balances the tree twice by threshold flavour alone, which moves no
+cell: after the tree is built, on placement estimates, whole branches that
+arrive early or late change flavour; after the post-route closure, on
+extracted parasitics, the skew trim steps single clock buffers and gates one
+flavour, the topmost one above the earliest or latest register whose
+registers all lie on that side of the mean, as long as the spread narrows and
+setup at SS keeps 10 ps.
+
 The SRAM clock pins hang on the same tree but are not balanced with the
 registers. Each is tapped about 20 ps ahead of the registers of its unit, to
 lend time to its 50 ps input hold, and the tap is chosen by timing the nearest

@@ -10,10 +10,10 @@ jilin_bsp,core_area_um2,32148.9
 jilin_bsp,die_area_um2,32148.9
 jilin_bsp,excepted_endpoints,0
 jilin_bsp,exceptions,1
-jilin_bsp,hold_slack_ns,0.00452
+jilin_bsp,hold_slack_ns,0.004505
 jilin_bsp,period_ns,1.176
 jilin_bsp,power_mw,44.9421
-jilin_bsp,setup_slack_ns,0.015929
+jilin_bsp,setup_slack_ns,0.016033
 jilin_bsp,synth_cells,87875
 jilin_bsp,timed_endpoints,47713
 jilin_bsp,wire_length_um,458745
@@ -61,16 +61,16 @@ jilin_bsp_eco2,bench_idle_end_ns,41559.5
 jilin_bsp_eco2,bench_idle_start_ns,38619.5
 jilin_bsp_eco2,bench_workload_end_ns,38529.9
 jilin_bsp_eco2,bench_workload_start_ns,294.588
-jilin_bsp_eco2,cell_area_um2,11307.7
+jilin_bsp_eco2,cell_area_um2,11261.7
 jilin_bsp_eco2,core_area_um2,32148.9
 jilin_bsp_eco2,die_area_um2,32148.9
-jilin_bsp_eco2,eco_instances,33
+jilin_bsp_eco2,eco_instances,32
 jilin_bsp_eco2,excepted_endpoints,0
 jilin_bsp_eco2,exceptions,1
-jilin_bsp_eco2,hold_slack_ns,0.008236
+jilin_bsp_eco2,hold_slack_ns,0.004371
 jilin_bsp_eco2,period_ns,1.176
-jilin_bsp_eco2,power_mw,44.8834
-jilin_bsp_eco2,setup_slack_ns,0.01916
-jilin_bsp_eco2,synth_cells,88534
+jilin_bsp_eco2,power_mw,44.9518
+jilin_bsp_eco2,setup_slack_ns,0.016033
+jilin_bsp_eco2,synth_cells,87822
 jilin_bsp_eco2,timed_endpoints,47743
-jilin_bsp_eco2,wire_length_um,458757
+jilin_bsp_eco2,wire_length_um,459213

@@ -186,13 +186,124 @@ checks printed::
 The RTL four-state check passed as well, and ``make signoff`` ended with
 exit status 2 on the failed skew check alone.
 
+Skew trim
+---------
+
+The late and early registers sit at the ends of the tree, not on a fault of
+one branch. On the extracted 1415d3d database, lane 5's far leaves get their
+input 18 ps after the nearest ones over a leaf net of 59 um
+(``clkbuf_3_5__f_g_lane[5]``: leaf 49 at 285.7 ps, leaf 44 at 304.4 ps, its
+registers at 340.6 ps), and two SLVT leaves of the ungated register branch
+hang 141 um from their driver (337 ps). Lane 1's gated branch
+(1,167 registers, 256.2 to 268.7 ps) and the issue unit's data gate
+(343 registers, 259.9 to 270.9 ps) are wholly early. The fast corner, measured
+afterwards on a kept copy of that database, read 78.3 ps (154.8 to 233.1 ps).
+
+Commit 83927f7 adds a stage between the closure and the finish
+(``flow/skew_trim.tcl``, ``make trim``): on parasitics extracted in a session
+of its own, the topmost clock buffer or gate above the earliest register whose
+registers are all early steps one threshold flavour slower, and the one above
+the latest register one faster, while the spread narrows and setup at SS
+keeps 10 ps. A first try extracted in the session that wrote the database;
+the extraction had rewritten every wire into its own order (``6_final.def``
+63 MB against 112 MB), and that run was stopped before its GDS. A scratch
+trial that stepped whole branches reached the same spread with setup at
++10.2 ps, because the divergent buffers inside lane 1 took the OCV derate on
+larger delays; stepping single cells kept +16.0 ps. The stage's log::
+
+  [INFO FLW-0152] skew trim: 9237 registers spread over 84.4 ps at slow, mean 295.6 ps, setup 15.9 ps, floor 10.0 ps
+  [INFO FLW-0153] skew trim: round 1, early g_lane\[1\].u_lane/u_clock_gate.u_icg to ICGx1_ASAP7_75t_R, spread 84.4 to 80.7 ps, setup 15.9 ps
+  [INFO FLW-0153] skew trim: round 1, late clkbuf_2_2_0_g_lane\[5\].u_lane\/lane_clk to BUFx12f_ASAP7_75t_SL, spread 80.7 to 78.4 ps, setup 15.9 ps
+  [INFO FLW-0153] skew trim: round 2, early u_issue/u_data_clock_gate.u_icg to ICGx1_ASAP7_75t_R, spread 78.4 to 72.4 ps, setup 15.9 ps
+  [INFO FLW-0153] skew trim: round 3, early clkbuf_0_g_lane\[1\].u_lane\/lane_clk to BUFx12f_ASAP7_75t_R, spread 72.4 to 69.0 ps, setup 16.0 ps
+  [INFO FLW-0153] skew trim: round 4, early clkbuf_leaf_2_clk_regs to BUFx12f_ASAP7_75t_R, spread 69.0 to 67.3 ps, setup 16.0 ps
+  [INFO FLW-0153] skew trim: round 5, early clkbuf_0_u_issue\/op_clk to BUFx12f_ASAP7_75t_R, spread 67.3 to 66.9 ps, setup 16.0 ps
+  [INFO FLW-0153] skew trim: round 6, early clkbuf_2_3_0_g_lane\[0\].u_lane\/lane_clk to BUFx12f_ASAP7_75t_R, spread 66.9 to 64.7 ps, setup 16.0 ps
+  [INFO FLW-0155] skew trim: 7 cells stepped, spread 64.7 ps at slow (from 84.4), arrivals 273.6 to 338.2 ps, mean 298.7 ps
+  trimmed func slow: setup WNS 16.0 ps TNS 0.0 ps, hold WNS 14.4 ps TNS 0.0 ps
+
+The extraction took about a minute and the trim five, and the finish then ran
+from the trimmed database (``make final``). No stage before the trim ran
+again; no cell moved and no wire changed, so the layout pictures of 1415d3d
+still show this database. ``make skew`` on the new ``final.odb``::
+
+  slow: 9237 registers of both clocks, mean 298.7 ps, skew 64.7 ps (limit 80)
+  slow: derated spread 95.3 ps over registers, 95.3 ps with the SRAM pins
+  SKEW CHECK PASSED
+  fast: 9237 registers of both clocks, mean 179.4 ps, skew 73.6 ps (limit 80)
+  fast: derated spread 93.2 ps over registers, 98.9 ps with the SRAM pins
+  SKEW CHECK PASSED
+
+The SRAM clock pins lie from -16.2 to +30.1 ps of the register mean at SS and
+from -25.9 to +32.8 ps at FF.
+
+Sign-off of the trimmed base
+----------------------------
+
+``make signoff ECO_VIEWS=`` at 83927f7, beside eco2's ECO route (30:07)::
+
+  SIGNOFF PASS jilin_bsp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - 1415d3d layout
+     - Trimmed (83927f7)
+   * - setup at SS, TT, FF (ps)
+     - +15.9, +165.9, +234.8
+     - +16.0, +164.7, +233.7
+   * - hold at SS, TT, FF (ps)
+     - +14.5, +13.0, +4.5
+     - +14.4, +13.0, +4.5
+   * - clock skew, port skew (ps)
+     - 84.4, 54.8
+     - 73.6, 53.7
+   * - mean register arrival of clk at SS, TT, FF (ps)
+     - 
+     - 298.7, 221.4, 179.4
+   * - IR drop VSS, VDD
+     - 2.82%
+     - 2.82%, 2.14%
+
+Every own check passed: skew as above, SLVT 4.7% of 88,519 cells, outline,
+floorplan, idle power 10.3% of the workload's at SS, the RTL and netlist
+four-state checks (4 of 4) and the scan shift (16 of 16).
+``runs/signoff.csv`` took the new setup and hold figures.
+The base's release bars (``make release RELEASE_CONFIGS=jilin_bsp``, 41
+minutes) printed ``SIGNOFF PASS jilin_bsp: 29 passed``, and its views were
+written (``make views ECO_VIEWS=``).
+
+Revisions on the trimmed base, first try
+----------------------------------------
+
+``make -j2 eco1 eco2 ECO_THREADS=4`` at 83927f7 ran both ECO stages on the
+trimmed ``final.odb``. eco2 finished: 32 instances (28 from the edit, 4 from
+hold repair), none moved, 61 nets rerouted. ``make eco2-signoff``::
+
+  SIGNOFF PASS jilin_bsp_eco2: 29 passed
+
+with setup +16.0, +163.7 and +233.0 ps and hold +15.0, +12.8 and +4.4 ps at
+SS, TT and FF, clock skew 73.9 ps, port skew 54.1 ps, IR drop 2.82% and
+2.14%, 44.95 mW, 87,822 synthesized cells and 11,261.7 um2. Of its own
+checks, skew (65.2 ps SS, 73.9 ps FF), Vt (4.7% of 88,551 cells) and outline
+passed; the rest had not ended when the run was stopped.
+
+eco1's first session was killed by the kernel (exit status 137) during its
+detailed route, with eco2's sign-off and the base's views beside it: the
+route needs about 28 to 30 GB and fits beside one sign-off run at most. It
+was started again alone, and the machine was replaced during its detailed
+route. The build folder was on that machine, so every database of this
+section and of the two above was lost; their figures stand as measured.
+
 Not run
 -------
 
-- The fast corner's skew, because the skew check stops at the first corner
-  that fails.
-- The ECO stages of eco1 and eco2 on the new base, their sign-off and own
-  checks, and the release bars of any revision. Release 1.2 is not declared.
+- The fast corner's skew on the 1415d3d layout, because the skew check stops
+  at the first corner that fails; it was read afterwards on a kept copy.
+- eco1's ECO stage to its end, its sign-off, eco2's remaining own checks,
+  the release bars of both revisions and their views. Release 1.2 is not declared by
+  this run.
 - The derivative's detailed route, closure, setup stage, sign-off and its
   revisions' ECO stages. Its revisions still check their start against
   release 1.1's record, which the mended derivative will replace.
