@@ -178,13 +178,13 @@ registers by the mean at each corner.
      - Earliest
      - Latest
    * - SS
-     - 281.8
-     - 250.4
-     - 320.6
+     - 298.7
+     - 273.6
+     - 338.2
    * - FF
-     - 170.2
-     - 149.7
-     - 220.6
+     - 179.4
+     - 159.5
+     - 233.1
 
 The figures were measured by the project's skew check on the extracted base
 layout over 9,237 registers (9,185 of ``clk`` and 52 of ``lite_clk``), with
@@ -192,7 +192,7 @@ the constraints' driving cell (``BUFx4_ASAP7_75t_R``) on ``clk``.
 The sign-off command reports the mean arrival of each clock's registers at
 every corner, TT included. Its figures from the release run agree with the
 skew check's to within 0.1 ps, and the ECO revisions, which keep the base tree
-and add a few sinks to existing leaves, move them by less than 1 ps.
+and add a few sinks to existing leaves, move them by at most 1.1 ps.
 
 .. list-table:: Mean register clock arrival after the ``clk`` pin, sign-off (ps)
    :header-rows: 1
@@ -205,26 +205,26 @@ and add a few sinks to existing leaves, move them by less than 1 ps.
      - ``lite_clk`` TT
      - ``lite_clk`` FF
    * - base
-     - 281.7
-     - 209.4
-     - 170.2
-     - 298.3
-     - 220.4
-     - 177.2
+     - 298.7
+     - 221.4
+     - 179.4
+     - 300.7
+     - 221.9
+     - 178.4
    * - eco1
-     - 282.2
-     - 209.8
-     - 170.6
      - 299.3
-     - 221.0
-     - 177.7
+     - 221.8
+     - 179.7
+     - 301.8
+     - 222.6
+     - 178.9
    * - eco2
-     - 282.1
-     - 209.7
-     - 170.5
-     - 298.5
-     - 220.5
-     - 177.3
+     - 299.0
+     - 221.6
+     - 179.6
+     - 300.8
+     - 222.0
+     - 178.4
 
 Port timing windows
 -------------------
@@ -470,18 +470,18 @@ up to the bumps.
      - Top's remainder
      - Worst point in the block
    * - ``VDD``
-     - 1.95% (12.3 mV)
-     - 1.05% (6.6 mV)
-     - context bank of lane 5
+     - 2.14% (13.5 mV)
+     - 0.86% (5.4 mV)
+     - clock buffer of lane 2
    * - ``VSS``
      - 2.82% (17.7 mV)
      - 0.18% (1.2 mV)
      - context bank of lane 5
 
 The block's figures come from the sign-off's static analysis of the base
-layout on the power of the sustained workload (44.9 mW at SS). eco2 gives the
-same drop on both rails (2.82% and 1.95%), and so does eco1
-(2.82% and 1.95%), from the same analysis of each revision's layout.
+layout on the power of the sustained workload (44.9 mW at SS). eco1 and eco2
+give the same drop on both rails (2.82% and 2.14%), from the same analysis
+of each revision's layout.
 
 Scan chains
 -----------
@@ -591,8 +591,8 @@ Known limits
   across it.
 - In the layout each ``scan_out`` is driven from its chain's last flop and
   has no defined value in functional mode.
-- The views of release 1.0 come from the databases of its release run
-  (``runs/release.rst``). Its sign-off verdicts and any open item are listed
+- The views of release 1.2 come from the databases of its release run (run
+  record Stopped decoder). Its sign-off verdicts and any open item are listed
   in the README.
 - To reach the specification's bin rate, host software issues the lanes'
   operations in the order of the cycle at which each lane reaches them and
@@ -655,7 +655,7 @@ The hand-off views are those of the base (GDS, LEF, Liberty at SS, TT and
 FF, netlists, SPEF per corner, SDC per mode, pin order), written by
 ``make bsp8-views`` with the macro, cell and module name ``jilin_bsp8`` in
 every file and file name, so that both macros can sit in one SoC. Hold at FF
-inside the derivative is +7.4 ps, 1.1 ps less than the base's.
+inside the derivative is +7.4 ps (the base's +4.5 ps).
 
 The DMA owner must allow for the second figure. A ``LANE_START`` that makes
 the lanes of a bank drop the rest of their substreams holds writes to that

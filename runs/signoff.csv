@@ -42,19 +42,19 @@ jilin_bsp_eco1,bench_idle_end_ns,41559.5
 jilin_bsp_eco1,bench_idle_start_ns,38619.5
 jilin_bsp_eco1,bench_workload_end_ns,38529.9
 jilin_bsp_eco1,bench_workload_start_ns,294.588
-jilin_bsp_eco1,cell_area_um2,11316.4
+jilin_bsp_eco1,cell_area_um2,11270.5
 jilin_bsp_eco1,core_area_um2,32148.9
 jilin_bsp_eco1,die_area_um2,32148.9
-jilin_bsp_eco1,eco_instances,149
+jilin_bsp_eco1,eco_instances,150
 jilin_bsp_eco1,excepted_endpoints,0
 jilin_bsp_eco1,exceptions,1
-jilin_bsp_eco1,hold_slack_ns,0.00823
+jilin_bsp_eco1,hold_slack_ns,0.002911
 jilin_bsp_eco1,period_ns,1.176
-jilin_bsp_eco1,power_mw,44.8834
-jilin_bsp_eco1,setup_slack_ns,0.020114
-jilin_bsp_eco1,synth_cells,87808
+jilin_bsp_eco1,power_mw,44.9531
+jilin_bsp_eco1,setup_slack_ns,0.016033
+jilin_bsp_eco1,synth_cells,89016
 jilin_bsp_eco1,timed_endpoints,47718
-jilin_bsp_eco1,wire_length_um,459899
+jilin_bsp_eco1,wire_length_um,460526
 jilin_bsp_eco2,bench_ctx_rate_pct,86.8
 jilin_bsp_eco2,bench_cycles,32513
 jilin_bsp_eco2,bench_idle_end_ns,41559.5
