@@ -277,3 +277,23 @@ specification's uncertainty. Records of the runs are beside this file.
      - 
      - 
      - stopped-decoder.rst
+   * - trimmed base from the mended RTL, ``make signoff ECO_VIEWS=``, base release bars; eco2's ECO stage
+     - 83927f7
+     - sign-off (``--record``, then ``--release``), own checks; eco2 ``--record``; build lost with the machine
+     - +16.0 (SS)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 (DRC beyond stock)
+     - 11,257
+     - stopped-decoder.rst
+   * - release 1.2 from an empty build: base, eco1, eco2
+     - eee7979
+     - sign-off (``--record``, then ``--release``), own checks, views
+     - +16.0 (SS) in each
+     - 0
+     - +4.5, +2.9, +4.4 (FF)
+     - 0
+     - 0 (DRC beyond stock)
+     - 11,257; 11,270; 11,262
+     - stopped-decoder.rst

@@ -296,14 +296,127 @@ was started again alone, and the machine was replaced during its detailed
 route. The build folder was on that machine, so every database of this
 section and of the two above was lost; their figures stand as measured.
 
+Release 1.2 run
+---------------
+
+The build folder was lost with the machine, so the base was laid out again
+from an empty ``build/`` at commit eee7979, whose stage inputs equal those of
+83927f7 (``make final``, 8 threads, 23:16 to 02:03, 2:47; a clean-clone CI
+run shared the machine for its first 14 minutes, and the revisions'
+synthesis ran beside the route). Every stage printed the figures of the first
+try, the skew trim stepped the same seven cells, and ``final.odb`` has the
+SHA-256 deafbfd9...a92a of the first try, byte for byte.
+
+``make signoff ECO_VIEWS=`` (02:04 to 02:34, beside the revisions' ECO
+stages) gave ``SIGNOFF PASS jilin_bsp: 28 passed`` with ``--record`` and left
+``runs/signoff.csv`` unchanged; every own check passed with the figures of
+the section above (skew 64.7 ps at SS and 73.6 ps at FF, SLVT 4.7% of 88,519
+cells, outline, floorplan, idle power 10.3%, the RTL and netlist four-state
+checks, scan shift 16 of 16). The release bars (``make release
+RELEASE_CONFIGS=jilin_bsp``, 02:35 to 02:59) printed::
+
+  SIGNOFF PASS jilin_bsp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The revisions' ECO stages ran on that database (``make -j2 eco1 eco2
+ECO_THREADS=4``, 02:04 to 04:08; the two fast sessions took turns on the
+route lock, eco2's first). Both gave the instance counts of the first try,
+and eco2's ``final.odb`` has the first try's SHA-256 (4ee6f471...2eb5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's own view)
+     - eco1
+     - eco2
+   * - edit at SS: instances, nets routed again
+     - 141 (12 of them from repair), 278
+     - 28, 57
+   * - hold buffers at FF (shift mode's touched endpoints)
+     - 9
+     - 4
+   * - instances in all, moved
+     - 150, none
+     - 32, none
+   * - report at SS: setup, hold; touched paths' worst setup
+     - +16.0, +14.4 ps; +78.0 ps
+     - +16.0, +15.0 ps; +68.4 ps
+   * - ``final.odb`` written
+     - 04:08, SHA-256 fd08be86...dbff
+     - 03:11
+
+eco2's first ``make eco2-signoff`` ran beside eco1's detailed route: the
+kernel killed its sign-off process (7.4 GB, raised OOM score) to keep the
+route, and its own checks ran on and passed (skew 65.2 ps at SS and 73.9 ps
+at FF, SLVT 4.7% of 88,551 cells, outline, idle power 10.3%, RTL four-state,
+scan shift 16 of 16, netlist four-state 4 of 4, refill wait 2 cycles with
+write waits of 4 cycles). Its sign-off run was started again alone once
+the route had ended.
+
+Sign-off of the revisions (``make eco1-signoff``, 04:12 to 04:59, and eco2's
+sign-off run, 04:03 to 04:20), each with ``--record`` beside the other::
+
+  SIGNOFF PASS jilin_bsp_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS jilin_bsp_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco1
+     - eco2
+   * - setup at SS, TT, FF (ps)
+     - +16.0, +163.7, +233.2
+     - +16.0, +163.7, +233.0
+   * - hold at SS, TT, FF (ps)
+     - +14.4, +12.7, +2.9
+     - +15.0, +12.8, +4.4
+   * - worst hold at FF
+     - ``u_regs/bypass_align`` to ``u_regs/status_q[4]/SI`` (scan)
+     - stream bank 1's SRAM write data
+   * - own skew check at SS, FF (ps)
+     - 64.6, 73.6
+     - 65.2, 73.9
+   * - IR drop VSS, VDD
+     - 2.82%, 2.14%
+     - 2.82%, 2.14%
+   * - cell area, synthesized cells, power
+     - 11,270.5 um2, 89,016, 44.95 mW
+     - 11,261.7 um2, 87,822, 44.95 mW
+   * - SLVT share, idle power
+     - 4.7% of 88,669 cells, 10.3%
+     - 4.7% of 88,551 cells, 10.3%
+   * - frozen check (ports, tree, placement, pins, outline)
+     - pass
+     - pass
+
+Every other own check of both passed: outline, the RTL four-state check,
+scan shift 16 of 16 and the netlist four-state check 4 of 4; eco2's refill
+wait is 2 cycles. ``runs/signoff.csv`` took eco1's new figures; eco2's and
+the base's equal those of the first try.
+
+The release bars, one configuration a run (``make release
+RELEASE_CONFIGS=...``; the base 02:35 to 02:59, eco2 04:29 to 04:58, eco1
+04:37 to 05:10)::
+
+  SIGNOFF PASS jilin_bsp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS jilin_bsp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS jilin_bsp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Views: ``make views ECO_VIEWS=``, ``make eco1-views`` and ``make eco2-views``
+wrote every view of the three (each corner's Liberty in a session of its
+own; clock to ``res_valid`` 490.3, 376.8 and 315.1 ps at SS, TT and FF on the
+base), and ``scripts/compare_pins.tcl`` found the same pin order (549 rows)
+and LEF pins (509) in all three. The views were run as the revisions'
+targets and the comparison as its script, not as one ``make views``.
+
+Release 1.2 is declared on this run: the base, eco1 and eco2 at eee7979.
+
 Not run
 -------
 
 - The fast corner's skew on the 1415d3d layout, because the skew check stops
   at the first corner that fails; it was read afterwards on a kept copy.
-- eco1's ECO stage to its end, its sign-off, eco2's remaining own checks,
-  the release bars of both revisions and their views. Release 1.2 is not declared by
-  this run.
-- The derivative's detailed route, closure, setup stage, sign-off and its
-  revisions' ECO stages. Its revisions still check their start against
-  release 1.1's record, which the mended derivative will replace.
+- The derivative's layout from the mended decoder (its global route was lost
+  with the machine), its closure, setup stage, sign-off and its revisions'
+  ECO stages. Its revisions still check their start against release 1.1's
+  record, which the mended derivative will replace.

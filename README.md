@@ -22,34 +22,46 @@ the hand-off views in `doc/integration.rst`. Runs and their records are in
 
 ## Status
 
-The lane decoder was mended at commit 60c67c9: a terminate bin of 1 on a
-decoder that is already stopped keeps its range, so every later `TERM`
-returns 1 and the first bin of a later run is the one that the interface
-defines, however many `TERM` came after the stop. The bench's `stopped` case
-fails on the old decoder and passes on the mended one at six and eight lanes
-(`runs/stopped-decoder.rst`). Releases 1.0 and 1.1 below hold the fault. Each
-revision is laid out again from the mended RTL, towards release 1.2 (the
-base, eco1 and eco2) and release 1.3 (`jilin_bsp8` and its revisions):
+Release 1.2 is the base, eco1 and eco2 laid out from the mended lane
+decoder: the stage inputs of commit 83927f7, run from an empty `build/` at
+commit eee7979 (`runs/stopped-decoder.rst`). Each of the three passes the sign-off command with `--record` and under
+the release bars, and every own check; their views have the same pin order
+and LEF pins, so release 1.2 stands for the base, eco1 and eco2 and
+replaces release 1.0.
 
-- base: laid out again from an empty `build/` (stages started at commit
-  08ce68c, whose stage inputs equal those of this commit). `make signoff`
-  for the base alone: SIGNOFF PASS with `--record` (setup +15.9 ps at SS,
-  hold +4.5 ps at FF, IR 2.82%), but the project's skew check FAILS: 84.4 ps at SS
-  against the specification's 80 (registers of `clk` from 256.2 to
-  340.6 ps, release 1.0 70.1 ps), with lane 5's gated clock leaves, stream
-  bank 1 and the packer latest, so the base is not signed off and this
-  layout is not released. The fast corner's skew was not measured, because
-  the check stops at the first corner that fails.
-- eco1, eco2: their ECO stages were not run on the new base database.
-- jilin_bsp8: the new run from the mended RTL reached global route with no
-  overflow (setup +11.9 ps at SS after the tree's repair) and stops there
-  until the base is closed, since its route needs the machine alone.
+The decoder was mended at commit 60c67c9: a terminate bin of 1 on a decoder
+that is already stopped keeps its range, so every later `TERM` returns 1 and
+the first bin of a later run is the one that the interface defines, however
+many `TERM` came after the stop. The bench's `stopped` case fails on the old
+decoder and passes on the mended one at six and eight lanes.
+
+- base: `final.odb` has the SHA-256 deafbfd9...a92a, the same byte for byte
+  as the first layout of 83927f7. SIGNOFF PASS with `--record` (28 passed)
+  and under the release bars (29 passed); every own check passes, with
+  setup +16.0 ps at SS, hold +4.5 ps at FF, skew 64.7 ps at SS and 73.6 ps
+  at FF after the skew trim (the tree alone gave 84.4 ps at SS), IR drop
+  2.82%.
+- eco1: 150 instances on the base database (141 from the edit, 9 hold
+  buffers), none moved, 288 nets routed again. SIGNOFF PASS with
+  `--record` (29 passed) and under the release bars (30 passed); every
+  own check passes, with setup +16.0 ps at SS, hold +2.9 ps at FF (the scan
+  path from the new `bypass_align` register), skew 64.6 ps at SS and
+  73.6 ps at FF.
+- eco2: 32 instances (28 from the edit, 4 hold buffers), none moved, 61
+  nets routed again; `final.odb` equal byte for byte to that of the first
+  ECO stage on 83927f7's base.
+  SIGNOFF PASS with `--record` (29 passed) and under the release bars
+  (30 passed); every own check passes, with setup +16.0 ps at SS, hold
+  +4.4 ps at FF, skew 65.2 ps at SS and 73.9 ps at FF, refill wait
+  2 cycles.
+- jilin_bsp8 and its revisions: not laid out from the mended decoder. The
+  first run from it reached global route with no overflow (setup +11.9 ps
+  at SS after the tree's repair), and its build folder was lost with the
+  machine. Release 1.3 is not built.
 
 Release 1.0 (the base, eco1 and eco2, commit 9c21a20, `runs/release.rst`)
-was rebuilt on a new machine from an empty `build/`, signed off with
-`--record` and under the release bars (`signoff run ... --release`), and
-given its views: SIGNOFF PASS for all three, every own script passing (eco1
-149 instances added, eco2 33, none moved).
+and release 1.1 (`jilin_bsp8`, below) hold the stopped-decoder fault and
+keep their figures in their run records.
 
 Release 1.1 is the eight-lane derivative `jilin_bsp8` (same RTL at
 `LANES = 8`, ten SRAMs, its own outline of 256.608 by 160.38 um), whose
@@ -78,58 +90,63 @@ its congestion map).
 
 ## Targets and measured results
 
-Figures of the mended base are from its layout of commit 08ce68c and its
-`make signoff ECO_VIEWS=` (`runs/stopped-decoder.rst`). The release columns
-hold the stopped-decoder fault. Figures of release 1.0 are from the release run at commit 9c21a20
-(`runs/release.rst`, `runs/signoff.csv`), those of jilin_bsp8 from its
-sign-off at 32e226b (`runs/bsp8.rst`), and those of its revisions from the
-runs of commits 78c7f53 and e350d7a and the stage sessions of df2e217
-(`runs/bsp8-eco.rst`). The
+Figures of release 1.2 are from its run at commit eee7979 from an empty
+`build/` (`runs/stopped-decoder.rst`, `runs/signoff.csv`), those of
+jilin_bsp8 from its sign-off at 32e226b (`runs/bsp8.rst`), and those of its
+revisions from the runs of commits 78c7f53 and e350d7a and the stage
+sessions of df2e217 (`runs/bsp8-eco.rst`). Release 1.0's figures are in
+`runs/release.rst`; it and release 1.1 hold the stopped-decoder fault. The
 SRAMs have typical-only timing views, derated by 10%, so every figure that
 rests on them is an estimate. Setup is the worst functional path and hold the
 worst of both modes.
 
-| Target | Specification | Base, mended (08ce68c layout, runs/stopped-decoder.rst) | Base, release 1.0 | eco1, release 1.0 | eco2, release 1.0 | jilin_bsp8, release 1.1 (32e226b, runs/bsp8.rst) | jilin_bsp8_eco1 (runs/bsp8-eco.rst) | jilin_bsp8_eco2 (runs/bsp8-eco.rst) |
-|---|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS with --record (28 passed); not signed off, own skew check fails; release bars not run | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 9c21a20) | PASS (release, 32e226b layout) | not run yet; lock, design, bench, coverage, mutants pass (78c7f53) | not run yet; lock, design, bench, coverage, mutants pass (e350d7a) |
-| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +15.9 SS, +165.9 TT, +234.8 FF ps | +19.4 SS, +140.2 TT, +196.6 FF ps | +20.1 SS, +140.0 TT, +196.3 FF ps | +19.2 SS, +140.2 TT, +195.9 FF ps | +10.4 SS, +170.0 TT, +234.8 FF ps | not routed yet; touched paths +41.8 ps at SS on placement estimates | not routed yet; touched paths +53.6 ps at SS on placement estimates |
-| Hold slack | 8 ps uncertainty | +14.5 SS, +13.0 TT, +4.5 FF ps | +21.2 SS, +14.5 TT, +8.5 FF ps | +21.0 SS, +14.3 TT, +8.2 FF ps | +20.9 SS, +14.3 TT, +8.2 FF ps | +23.5 SS, +17.5 TT, +7.4 FF ps | not routed yet | not routed yet |
-| Skew | within 80 ps, both clocks | FAIL: 84.4 SS (own check); FF not measured; sign-off 84.4 | 70.1 SS, 70.9 FF ps | 70.3 SS, 70.8 FF ps | 70.8 SS, 71.2 FF ps | 54.2 SS, 38.5 FF ps; SRAM pins -21.2 to +25.0 ps from the mean | not run | not run |
-| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | pass | pass | sdc, constrained, clocks, exceptions pass | not run | not run |
-| Outline | 226.8 x 141.75 um, fixed at freeze | 32,149 um2 (outline check passes) | 32,149 um2 | same (frozen) | same (frozen) | 256.608 x 160.38 um, 41,155 um2, 46.3% utilization | frozen, 41,155 um2 | frozen, 41,155 um2 |
-| Static IR drop | within 3% per rail | 2.82% (sign-off) | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.82% VSS, 1.95% VDD | 2.71% VSS, 2.38% VDD | not run | not run |
-| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | every item passes | pass | every item passes | every item passes | not run | not run |
-| DRC, LVS | no class beyond a stock block's | pass (drc 0 beyond stock, lvs 7 of 7) | pass (69 of 345 windows) | pass | pass | pass (89 of 442 windows) | not run | not run |
-| SLVT share | at most 32% | 4.7% of 88,519 cells | 5.5% | 5.5% | 5.5% | 1.2% | not run | not run |
-| Idle power | within 15% of workload | 10.3% at SS | 9.9% at SS | 9.9% at SS | 9.9% at SS | 7.6% at SS, extracted parasitics | not run | not run |
-| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% over 32,513 cycles | 86.8% | 86.8% | 84.6% over 33,423 cycles, over 4 bins a cycle | 84.6% (bench, eight lanes) | 84.6% over 33,423 cycles |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 29/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 | 100%/100%; mutants 100%, control 95% | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 |
-| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | not run | not run |
-| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL passes; netlist not run | RTL passes; netlist not run |
-| ECO instances | at most 400 |  | | 149 (none moved) | 33 | | 182 after edit and size (none moved), before hold repair | 30 after edit (none moved), before hold repair |
-| Longest refill wait | 2 cycles (eco2) |  | | | 2 cycles (workload and write priority test) | |  | 3 cycles at four lanes a bank (limit 3): workload, write priority and four-start tests |
-| Longest DMA write wait | measured (derivative) | not run | 6 cycles (workload) | | | 8 cycles workload, 184 cycles four-start test |  | 4 cycles on the workload and the four-start test |
-| Cells | about 50,000 planned | 87,875 synthesized, 88,519 placed | 88,854 synthesized, 89,016 placed | 87,808 synthesized, 89,165 placed | 88,534 synthesized | 114,596 synthesized, 114,570 final; 228,000 planned |  |  |
+| Target | Specification | Base, release 1.2 | eco1, release 1.2 | eco2, release 1.2 | jilin_bsp8, release 1.1 (32e226b, runs/bsp8.rst; holds the fault) | jilin_bsp8_eco1 (runs/bsp8-eco.rst) | jilin_bsp8_eco2 (runs/bsp8-eco.rst) |
+|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, release bars | PASS: --record 28 passed, release bars 29 passed (eee7979) | PASS: --record 29 passed, release bars 30 passed (eee7979) | PASS: --record 29 passed, release bars 30 passed (eee7979) | PASS (release, 32e226b layout) | not run yet; lock, design, bench, coverage, mutants pass (78c7f53) | not run yet; lock, design, bench, coverage, mutants pass (e350d7a) |
+| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +16.0 SS, +164.7 TT, +233.7 FF ps | +16.0 SS, +163.7 TT, +233.2 FF ps | +16.0 SS, +163.7 TT, +233.0 FF ps | +10.4 SS, +170.0 TT, +234.8 FF ps | not routed yet; touched paths +41.8 ps at SS on placement estimates | not routed yet; touched paths +53.6 ps at SS on placement estimates |
+| Hold slack | 8 ps uncertainty | +14.4 SS, +13.0 TT, +4.5 FF ps | +14.4 SS, +12.7 TT, +2.9 FF ps | +15.0 SS, +12.8 TT, +4.4 FF ps | +23.5 SS, +17.5 TT, +7.4 FF ps | not routed yet | not routed yet |
+| Skew | within 80 ps, both clocks | 64.7 SS, 73.6 FF ps (own check, after the skew trim); SRAM pins -16.2 to +30.1 ps (SS), -25.9 to +32.8 ps (FF) from the mean | 64.6 SS, 73.6 FF ps (own check) | 65.2 SS, 73.9 FF ps (own check) | 54.2 SS, 38.5 FF ps; SRAM pins -21.2 to +25.0 ps from the mean | not run | not run |
+| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | not run | not run |
+| Outline | 226.8 x 141.75 um, fixed at freeze | 226.8 x 141.75 um, 32,149 um2 (outline check passes) | same (frozen; frozen check passes) | same (frozen; frozen check passes) | 256.608 x 160.38 um, 41,155 um2, 46.3% utilization | frozen, 41,155 um2 | frozen, 41,155 um2 |
+| Static IR drop | within 3% per rail | 2.82% VSS, 2.14% VDD | 2.82% VSS, 2.14% VDD | 2.82% VSS, 2.14% VDD | 2.71% VSS, 2.38% VDD | not run | not run |
+| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | every item passes | every item passes | every item passes | not run | not run |
+| DRC, LVS | no class beyond a stock block's | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (89 of 442 windows) | not run | not run |
+| SLVT share | at most 32% | 4.7% of 88,519 cells | 4.7% of 88,669 cells | 4.7% of 88,551 cells | 1.2% | not run | not run |
+| Idle power | within 15% of workload | 10.3% at SS, extracted parasitics | 10.3% at SS, extracted parasitics | 10.3% at SS, extracted parasitics | 7.6% at SS, extracted parasitics | not run | not run |
+| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% over 32,513 cycles | 86.8% over 32,513 cycles | 84.6% over 33,423 cycles, over 4 bins a cycle | 84.6% (bench, eight lanes) | 84.6% over 33,423 cycles |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 20/20 | 100%/100%; mutants 100%, control 95% | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 |
+| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | not run | not run |
+| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL passes; netlist not run | RTL passes; netlist not run |
+| ECO instances | at most 400 |  | 150 (141 edit, 9 hold; none moved) | 32 (28 edit, 4 hold; none moved) |  | 182 after edit and size (none moved), before hold repair | 30 after edit (none moved), before hold repair |
+| Longest refill wait | 2 cycles (eco2) |  |  | 2 cycles (workload and write priority test) |  |  | 3 cycles at four lanes a bank (limit 3): workload, write priority and four-start tests |
+| Longest DMA write wait | measured (derivative) | not run |  | 4 cycles (workload and write priority test) | 8 cycles workload, 184 cycles four-start test |  | 4 cycles on the workload and the four-start test |
+| Cells | about 50,000 planned | 87,875 synthesized, 88,519 placed | 89,016 synthesized | 87,822 synthesized | 114,596 synthesized, 114,570 final; 228,000 planned |  |  |
 
 Views of each revision are written by `make views` (GDS, LEF, Liberty for SS,
 TT and FF, both netlists, SPEF per corner, SDC per mode, pin order). The pin
-order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
+order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`,
+release 1.2 run: 549 rows of pin order and 509 LEF pins in each).
 
 ## Known weaknesses
 
-- The base laid out from the mended RTL has 84.4 ps of clock skew at SS,
-  over the specification's 80, with lane 5's gated leaves latest
-  (`runs/stopped-decoder.rst`). It is not released, and the sign-off
-  command, which has no skew bar, passes it.
-- Releases 1.0 and 1.1 hold the stopped-decoder fault that commit 60c67c9
-  mends.
+- Release 1.0 (the base, eco1 and eco2) and release 1.1 (`jilin_bsp8`)
+  hold the stopped-decoder fault that commit 60c67c9 mends. The derivative
+  and its revisions are not laid out from the mended RTL yet.
+- The tree alone leaves the base 84.4 ps of skew at SS, over the
+  specification's 80; the skew trim after the closure brings it to 64.7 ps
+  at SS and 73.6 ps at FF, which leaves 6.4 ps at FF (`runs/stopped-decoder.rst`).
 - The cell count is 1.8 times the plan's estimate, mainly from the lanes.
 - About 40% of a lane's cells lie in its own tile (`make lanes`); regions that
   held them there cost wire length and setup (`runs/lane-locality.rst`).
 - The block takes 2.82% of the 3% IR budget on VSS, which leaves the top
   0.18%.
-- Setup at SS is +19.4 ps on the stream input port path, and hold at FF
-  +8.5 ps at the bank SRAM inputs, on typical-only SRAM views.
+- Setup at SS is +16.0 ps inside lane 1's decoder (held context to the
+  context window), and hold at FF +4.5 ps at stream bank 1's SRAM write data,
+  on typical-only SRAM views.
+- eco1's hold at FF is +2.9 ps, on the scan path from its new
+  `bypass_align` register to the next flop of its chain. The ECO's hold
+  repair gave its touched endpoints 10 ps on the parasitics before the
+  route, and the routed wires took at least 7 ps of it.
 - `scan_out` has no defined value in functional mode in the layout.
 - The flow's two-corner sessions give `lite_clk` the wrong latency; the
   closure repairs one corner a session on extracted parasitics.
@@ -151,7 +168,10 @@ order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`).
   inputs are the same.
 - Memory: an ECO route takes about 30 GB and a sign-off run up to about
   15 GB, so on a 47 GB machine a route fits beside one sign-off run only, and
-  three sign-off runs at once were killed (`runs/release.rst`).
+  three sign-off runs at once were killed (`runs/release.rst`). An eco1
+  route beside a sign-off run and a views run was killed, and a sign-off run
+  of eco2 beside eco1's route, whose process had a raised OOM score
+  (`runs/stopped-decoder.rst`).
 - The floorplan check traces chains only on the placed database.
 - jilin_bsp8: the base's closure leaves it 22.9 ps short at SS and one net
   over the slew limit, so the derivative has an own stage after the closure
