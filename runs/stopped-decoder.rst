@@ -396,7 +396,7 @@ the base's equal those of the first try.
 
 The release bars, one configuration a run (``make release
 RELEASE_CONFIGS=...``; the base 02:35 to 02:59, eco2 04:29 to 04:58, eco1
-04:37 to 05:10)::
+04:37 to 05:06)::
 
   SIGNOFF PASS jilin_bsp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS jilin_bsp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults

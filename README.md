@@ -163,8 +163,9 @@ release 1.2 run: 549 rows of pin order and 509 LEF pins in each).
 - Two make invocations started at the same moment over one `build/` race on
   the stage stamps (`runs/release.rst`); start them apart or use one `make -j`.
 - DRC is sampled by the sign-off command on 69 of the die's 345 windows.
-- The release was rebuilt as separate make targets (`runs/release.rst`), not
-  as one `make signoff` invocation over the whole build; the targets and their
+- Releases 1.0 and 1.2 were built as separate make targets
+  (`runs/release.rst`, `runs/stopped-decoder.rst`), not as one
+  `make signoff` invocation over the whole build; the targets and their
   inputs are the same.
 - Memory: an ECO route takes about 30 GB and a sign-off run up to about
   15 GB, so on a 47 GB machine a route fits beside one sign-off run only, and
@@ -187,8 +188,8 @@ release 1.2 run: 549 rows of pin order and 509 LEF pins in each).
   folder at f889a12 gave the same `final.odb` byte for byte
   (`runs/bsp8-eco.rst`).
 - jilin_bsp8: its views were not compared with the base's
-  (`make bsp8-views-compare`), because the base's views were not rebuilt on
-  this machine.
+  (`make bsp8-views-compare`); the derivative's views were lost with the
+  machine before the base's were written again.
 - The derivative's setup stage repeats the closure's retry of pins without
   access, because the base's closure script must keep its content.
 - jilin_bsp8: the idle-power check takes the bench's real-valued variables
