@@ -16,20 +16,22 @@ $(foreach eco,$(BSP8_ECOS),bsp8-$(eco)-source): bsp8-%-source:
 	  patch -p1 -s -d $(call bsp8_eco_work,$*)/src < $$patch || exit 1; done
 
 # START
-# Both stages start from release 1.1's final database, after its setup repair. Its SHA-256 is
-# recorded in runs/bsp8/release-1.1.sha256, and a stage stops on any other start, so that a rebuilt
-# derivative that differs by one wire cannot become a revision's base. BSP8_ECO_START can point at
-# another copy of the same database.
+# Both stages start from release 1.3's final database of the derivative, after its setup repair. Its
+# SHA-256 is recorded in runs/bsp8/release-1.3.sha256, and a stage stops on any other start, so that
+# a rebuilt derivative that differs by one wire cannot become a revision's base. BSP8_ECO_START can
+# point at another copy of the same database. runs/bsp8/release-1.1.sha256 is the start of the
+# revisions judged on release 1.1, which holds the stopped-decoder fault.
 BSP8_ECO_START ?= $(BSP8_FLOW)/final.odb
 BSP8_ECO_SDC ?= $(BSP8_TUNED)/5_route.sdc
-BSP8_RELEASE_RECORD = runs/bsp8/release-1.1.sha256
+BSP8_RELEASE = 1.3
+BSP8_RELEASE_RECORD = runs/bsp8/release-$(BSP8_RELEASE).sha256
 BSP8_ECO_THREADS ?= 8
 
 # check_start is expanded twice, by the rules' call and by their eval.
 
 check_start = expected=$$$$(cut -d' ' -f1 $(BSP8_RELEASE_RECORD)); found=$$$$(sha256sum < $(1) | cut -d' ' -f1); \
-	echo "start $(1): sha256 $$$$found, release 1.1 record $$$$expected"; \
-	test -n "$$$$expected" -a "$$$$found" = "$$$$expected" || { echo "$(1) is not release 1.1's final database"; exit 1; }
+	echo "start $(1): sha256 $$$$found, release $(BSP8_RELEASE) record $$$$expected"; \
+	test -n "$$$$expected" -a "$$$$found" = "$$$$expected" || { echo "$(1) is not release $(BSP8_RELEASE)'s final database"; exit 1; }
 
 # SETTINGS
 # The base revisions' stage scripts run unchanged, in a work folder of each revision with the

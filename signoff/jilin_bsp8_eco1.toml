@@ -46,8 +46,8 @@ what = "unread_input"
 names = ["iss_data[40]", "iss_data[41]", "iss_data[42]", "iss_data[43]", "iss_data[44]", "iss_data[45]", "iss_data[46]", "iss_data[47]", "iss_data[48]", "iss_data[49]", "iss_data[50]", "iss_data[51]"]
 reason = "operation bits 51 to 40 carry no operand"
 
-# The start is the copy of release 1.1's final database that the ECO stage edited. The PROFILE
-# register is a new sink of a lite_clk leaf, which the tree check reads as a change.
+# The start is the copy of the derivative's release 1.3 database that the ECO stage edited. The
+# PROFILE register is a new sink of a lite_clk leaf, which the tree check reads as a change.
 [frozen]
 start = "build/bsp8/eco1/start.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
