@@ -297,3 +297,13 @@ specification's uncertainty. Records of the runs are beside this file.
      - 0 (DRC beyond stock)
      - 11,257; 11,270; 11,262
      - stopped-decoder.rst
+   * - jilin_bsp8 from the mended RTL, empty ``build/bsp8/``, ``make bsp8-final``, ``make bsp8-signoff``
+     - 032f9f0
+     - sign-off (``--record``), own checks; floorplan check fails (44.0% utilization on the placed database)
+     - +16.1 (SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 (DRC beyond stock)
+     - 14,345
+     - stopped-decoder.rst

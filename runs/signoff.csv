@@ -24,18 +24,18 @@ jilin_bsp8,bench_idle_end_ns,42688.5
 jilin_bsp8,bench_idle_start_ns,39748.5
 jilin_bsp8,bench_workload_end_ns,39647.1
 jilin_bsp8,bench_workload_start_ns,341.628
-jilin_bsp8,cell_area_um2,14483.7
+jilin_bsp8,cell_area_um2,14345.2
 jilin_bsp8,core_area_um2,41154.8
 jilin_bsp8,die_area_um2,41154.8
 jilin_bsp8,excepted_endpoints,0
 jilin_bsp8,exceptions,1
-jilin_bsp8,hold_slack_ns,0.007409
+jilin_bsp8,hold_slack_ns,0.008926
 jilin_bsp8,period_ns,1.176
-jilin_bsp8,power_mw,56.6129
-jilin_bsp8,setup_slack_ns,0.010396
-jilin_bsp8,synth_cells,114596
+jilin_bsp8,power_mw,56.6734
+jilin_bsp8,setup_slack_ns,0.016102
+jilin_bsp8,synth_cells,113292
 jilin_bsp8,timed_endpoints,60231
-jilin_bsp8,wire_length_um,584889
+jilin_bsp8,wire_length_um,581147
 jilin_bsp_eco1,bench_ctx_rate_pct,86.8
 jilin_bsp_eco1,bench_cycles,32513
 jilin_bsp_eco1,bench_idle_end_ns,41559.5

@@ -411,12 +411,167 @@ targets and the comparison as its script, not as one ``make views``.
 
 Release 1.2 is declared on this run: the base, eco1 and eco2 at eee7979.
 
+Derivative from the mended decoder
+----------------------------------
+
+``jilin_bsp8`` was laid out from an empty ``build/bsp8/`` at commit 032f9f0,
+whose derivative stage inputs equal those of 08ce68c (``make bsp8-final``, 8
+threads, 05:45 to 10:50, 5:05:34, peak 38.2 GB; the revisions' synthesis
+ran beside the first stages). The steps up to global route printed the
+figures of the 08ce68c try, whose database was lost with the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (flow's own view)
+     - Time, peak memory
+     - Figures
+   * - synthesis
+     - 4:19
+     - 
+   * - global placement, resize, detailed placement
+     - 10:37, 2.4 GB
+     - 
+   * - clock tree and repair
+     - 29:11, 2.8 GB
+     - registers spread 67.1 ps at SS after the balance; setup +11.9 ps,
+       hold -23.8 ps at SS, 205 hold buffers
+   * - global route
+     - 18:10, 3.5 GB
+     - no overflow; M2 39.8%, M3 30.1%, 772,650 um
+   * - detailed route
+     - 1:12:02, 35.6 GB
+     - 0 violations
+   * - closure at SS (threshold swap, hold repair)
+     - 08:02 to 08:26
+     - routed setup +12.2 ps, hold -5.0 ps; 36,396 cells swapped, leakage
+       1.819 to 0.825 mW; setup +12.9 ps
+   * - closure at FF (hold repair, route) and report at SS
+     - 08:26 to 09:39, about 36 GB
+     - 21 hold buffers; FF setup +223.9 ps, hold +9.7 ps; SS setup +0.9 ps,
+       hold +16.5 ps
+   * - setup stage: clones and route of every net, swaps, FF check
+     - 09:39 to 10:44, route 53:04 at 36.1 GB
+     - 112 nets over 240 ps of slew at SS, 30 drivers cloned; SS setup
+       +16.1 ps, hold +15.8 ps; no swap needed; FF setup +224.4 ps, hold
+       +8.9 ps; no slew, capacitance or fanout miss at SS or FF
+   * - finish and GDS
+     - 10:44 to 10:50
+     - the stream reader joined no path
+
+The detailed route took 1:12 here against 51:30 on release 1.1's netlist.
+After the closure the derivative was 0.9 ps from a setup miss at SS (release
+1.1's closure left it 22.9 ps short); its own setup stage cloned the same
+number of drivers and needed no swap.
+
+``final.odb`` has the SHA-256 7f560813...6162. It is the start of the
+revisions' ECO stages, recorded in ``runs/bsp8/release-1.3.sha256``;
+``runs/bsp8/release-1.1.sha256`` keeps release 1.1's start, which the stage
+rules of 032f9f0 check. ``runs/bsp8/congestion.png`` and ``lanes.png`` come
+from this run's global route and ``routed.png`` from its ``final.odb``.
+
+``make bsp8-signoff`` (10:51) ran the sign-off command with ``--record``
+(about 17 minutes at ``-j 10``) and then every own check::
+
+  SIGNOFF PASS jilin_bsp8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.1 (32e226b)
+     - Mended (032f9f0)
+   * - setup at SS, TT, FF (ps)
+     - +10.4, +170.0, +234.8
+     - +16.1, +177.5, +234.1
+   * - hold at SS, TT, FF (ps)
+     - +23.5, +17.5, +7.4
+     - +15.8, +11.2, +8.9
+   * - worst setup at SS
+     - lane 6's window to its decoder
+     - ``g_lane[1].u_lane/u_decoder/held_context[25]`` to
+       ``u_window/entry_value[2][23]``
+   * - worst hold at FF (both modes)
+     - 
+     - ``u_issue/bc_op[58]`` to ``u_regs/status_q[6]/SI`` (scan)
+   * - IR drop VSS, VDD
+     - 2.71%, 2.38%
+     - 2.70%, 2.69% (VDD at lane 4's clock buffer)
+   * - DRC, LVS
+     - 0 beyond stock on 89 of 442 windows; 7 of 7
+     - 0 beyond stock on 89 of 442 windows (18,798 stock markers); 7 of 7
+   * - cell area, synthesized cells, placed cells
+     - 14,483.7 um2, 114,596, 114,570
+     - 14,345.2 um2, 113,292, 113,080
+   * - workload power at SS
+     - 56.61 mW
+     - 56.67 mW
+   * - mean register clock arrival, ``clk`` SS, TT, FF (ps)
+     - 289.0, 215.0, 174.9
+     - 288.9, 215.0, 175.0
+   * - mean ``lite_clk`` arrival SS, TT, FF (ps)
+     - 313.2, 228.0, 181.7
+     - 309.6, 226.0, 180.8
+   * - mutants, control mutants
+     - 100%, 95%
+     - 29 of 30, 19 of 20
+   * - context-coded bin rate; DMA write wait
+     - 84.6%; 8 and 184 cycles
+     - 84.6% over 33,423 cycles; 8 cycles (workload) and 184 cycles
+       (four-start test)
+
+``runs/signoff.csv`` took the derivative's new figures. The own checks
+printed::
+
+  slow: 11705 registers of both clocks, mean 289.0 ps, skew 53.4 ps (limit 80)
+  fast: 11705 registers of both clocks, mean 175.1 ps, skew 41.9 ps (limit 80)
+  VT CHECK PASSED: SLVT 4.6% of 113080 cells, limit 32%
+  OUTLINE CHECK PASSED
+  all lanes: 75.8% of 94029 cells in their own tile
+  cells 13740 um2 over 31256 um2 free, utilization 44.0%
+  FAIL utilization is 44.0%, not 46%
+  scan chains: 778 778 778 778 778 778 778 778 778 778 778 778 592 592 592 593, 11705 of 11705 scan flops
+  FLOORPLAN CHECK FAILED: 1
+  ratio idle to workload 8.7%, limit 15%, SS corner, extracted parasitics
+  16 passed, 0 failed                  (scan shift)
+  4 passed, 0 failed                   (netlist four-state check)
+
+The RTL four-state check passed as well, and ``make bsp8-signoff`` ended
+with exit status 2 on the floorplan check alone (44:20, 10.7 GB at most).
+
+The SRAM clock pins sit -1.9 to +20.7 ps from the register mean at SS and
+-13.4 to +25.7 ps at FF.
+
+The floorplan check holds the placed database to 46% utilization within 2
+points. The outline was fixed from the first eight-lane synthesis (114,596
+cells), and release 1.1's placement read 44.3% on it. The mended netlist has
+1,304 fewer cells, its placement holds 13,740 um2 of cells against release
+1.1's 13,855, and reads 43.96%, 0.04 points under the band. Sign-off's own
+placement figure on the final database is 45.9%. The outline is fixed at RTL
+freeze, so the check's failure stands as a miss of this layout; neither the
+outline nor the check's band was changed.
+
+``make bsp8-release`` (11:09 to 11:41, beside the own checks) compared the
+figures with ``runs/signoff.csv``::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS jilin_bsp8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make bsp8-views`` (8:22, 1.9 GB at most, beside the release run) wrote every
+view of the derivative, each corner's Liberty in a session of its own (clock
+to ``res_valid`` 474.7, 346.1 and 274.6 ps at SS, TT and FF; pin order 507
+signal pins and 48 supply shapes), and ``make bsp8-views-compare`` found the
+same sides for its 509 ports and the same LEF pin directions as the base's
+views of release 1.2.
+
+The derivative is not declared a release: its floorplan check fails, and
+release 1.3 also needs its two revisions.
 Not run
 -------
 
 - The fast corner's skew on the 1415d3d layout, because the skew check stops
   at the first corner that fails; it was read afterwards on a kept copy.
-- The derivative's layout from the mended decoder (its global route was lost
-  with the machine), its closure, setup stage, sign-off and its revisions'
-  ECO stages. Its revisions still check their start against release 1.1's
-  record, which the mended derivative will replace.
+- The revisions of the mended derivative: their ECO stages on
+  ``runs/bsp8/release-1.3.sha256``'s database, sign-off, release bars and
+  views. Their synthesis ran (``make bsp8-eco1-synth``, ``bsp8-eco2-synth``).
+- A second build of the mended derivative, to confirm its ``final.odb``.

@@ -54,10 +54,24 @@ decoder and passes on the mended one at six and eight lanes.
   (30 passed); every own check passes, with setup +16.0 ps at SS, hold
   +4.4 ps at FF, skew 65.2 ps at SS and 73.9 ps at FF, refill wait
   2 cycles.
-- jilin_bsp8 and its revisions: not laid out from the mended decoder. The
-  first run from it reached global route with no overflow (setup +11.9 ps
-  at SS after the tree's repair), and its build folder was lost with the
-  machine. Release 1.3 is not built.
+- jilin_bsp8: laid out from the mended decoder from an empty `build/bsp8/`
+  at commit 032f9f0 (`make bsp8-final`, 5:06, `runs/stopped-decoder.rst`).
+  The flow reads setup +16.1 ps at SS, hold +15.8 ps at SS and +8.9 ps at
+  FF, no slew, capacitance or fanout miss and no route violation; the
+  setup stage cloned 30 drivers and swapped no cell. `final.odb` has the
+  SHA-256 7f560813...6162, recorded in `runs/bsp8/release-1.3.sha256` as
+  the start of its revisions. SIGNOFF PASS with `--record` (28 passed):
+  setup +16.1 ps at SS, hold +8.9 ps at FF, IR drop 2.70% on VSS and 2.69%
+  on VDD. Own checks: skew 53.4 ps at SS and 41.9 ps at FF, SLVT 4.6%,
+  outline, lane locality 75.8%, idle power 8.7%, RTL and netlist
+  four-state checks and scan shift 16 of 16 pass; the floorplan check
+  FAILS, reading 44.0% utilization on the placed database against its band
+  of 46 +/- 2 points (45.9% at sign-off). Views written; their port sides
+  and LEF pin directions equal the base's (`make bsp8-views-compare`).
+  Release bars (`make bsp8-release`): SIGNOFF PASS, 29 passed.
+- jilin_bsp8_eco1 and jilin_bsp8_eco2: synthesized from the mended sources;
+  their ECO stages on the mended derivative, sign-off and views are not run.
+  Release 1.3 is not built.
 
 Release 1.0 (the base, eco1 and eco2, commit 9c21a20, `runs/release.rst`)
 and release 1.1 (`jilin_bsp8`, below) hold the stopped-decoder fault and
@@ -76,10 +90,11 @@ The derivative's revisions `jilin_bsp8_eco1` (bypass alignment, `ID`
 were judged at placement on release 1.1's `final.odb` (`runs/bsp8-eco.rst`),
 and their sources, eight-lane cases and bench pass sign-off's lock, design,
 bench, coverage and mutant checks with the mended decoder. Their ECO stages
-still start only from the database recorded in
-`runs/bsp8/release-1.1.sha256`, so they wait for the mended derivative's
-`final.odb` and a new start record. Hold repair, their detailed routes,
-sign-off and views are not run.
+start only from the database recorded in `runs/bsp8/release-1.3.sha256`, the
+mended derivative's `final.odb`; `runs/bsp8/release-1.1.sha256` records
+release 1.1's, on which they were judged, and the stage rules of commit
+032f9f0 check against it. Hold repair, their detailed routes, sign-off and
+views are not run.
 
 ![Derivative placement by lane](runs/bsp8/lanes.png)
 
@@ -92,35 +107,36 @@ its congestion map).
 
 Figures of release 1.2 are from its run at commit eee7979 from an empty
 `build/` (`runs/stopped-decoder.rst`, `runs/signoff.csv`), those of
-jilin_bsp8 from its sign-off at 32e226b (`runs/bsp8.rst`), and those of its
-revisions from the runs of commits 78c7f53 and e350d7a and the stage
-sessions of df2e217 (`runs/bsp8-eco.rst`). Release 1.0's figures are in
+jilin_bsp8 from its layout and sign-off of the mended decoder at 032f9f0
+(`runs/stopped-decoder.rst`; release 1.1's are in `runs/bsp8.rst`), and
+those of its revisions from the runs of commits 78c7f53 and e350d7a and the
+stage sessions of df2e217 on release 1.1's database (`runs/bsp8-eco.rst`). Release 1.0's figures are in
 `runs/release.rst`; it and release 1.1 hold the stopped-decoder fault. The
 SRAMs have typical-only timing views, derated by 10%, so every figure that
 rests on them is an estimate. Setup is the worst functional path and hold the
 worst of both modes.
 
-| Target | Specification | Base, release 1.2 | eco1, release 1.2 | eco2, release 1.2 | jilin_bsp8, release 1.1 (32e226b, runs/bsp8.rst; holds the fault) | jilin_bsp8_eco1 (runs/bsp8-eco.rst) | jilin_bsp8_eco2 (runs/bsp8-eco.rst) |
+| Target | Specification | Base, release 1.2 | eco1, release 1.2 | eco2, release 1.2 | jilin_bsp8, mended (layout of 032f9f0, runs/stopped-decoder.rst) | jilin_bsp8_eco1 (runs/bsp8-eco.rst) | jilin_bsp8_eco2 (runs/bsp8-eco.rst) |
 |---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, release bars | PASS: --record 28 passed, release bars 29 passed (eee7979) | PASS: --record 29 passed, release bars 30 passed (eee7979) | PASS: --record 29 passed, release bars 30 passed (eee7979) | PASS (release, 32e226b layout) | not run yet; lock, design, bench, coverage, mutants pass (78c7f53) | not run yet; lock, design, bench, coverage, mutants pass (e350d7a) |
-| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +16.0 SS, +164.7 TT, +233.7 FF ps | +16.0 SS, +163.7 TT, +233.2 FF ps | +16.0 SS, +163.7 TT, +233.0 FF ps | +10.4 SS, +170.0 TT, +234.8 FF ps | not routed yet; touched paths +41.8 ps at SS on placement estimates | not routed yet; touched paths +53.6 ps at SS on placement estimates |
-| Hold slack | 8 ps uncertainty | +14.4 SS, +13.0 TT, +4.5 FF ps | +14.4 SS, +12.7 TT, +2.9 FF ps | +15.0 SS, +12.8 TT, +4.4 FF ps | +23.5 SS, +17.5 TT, +7.4 FF ps | not routed yet | not routed yet |
-| Skew | within 80 ps, both clocks | 64.7 SS, 73.6 FF ps (own check, after the skew trim); SRAM pins -16.2 to +30.1 ps (SS), -25.9 to +32.8 ps (FF) from the mean | 64.6 SS, 73.6 FF ps (own check) | 65.2 SS, 73.9 FF ps (own check) | 54.2 SS, 38.5 FF ps; SRAM pins -21.2 to +25.0 ps from the mean | not run | not run |
+| Sign-off | SIGNOFF PASS, release bars | PASS: --record 28 passed, release bars 29 passed (eee7979) | PASS: --record 29 passed, release bars 30 passed (eee7979) | PASS: --record 29 passed, release bars 30 passed (eee7979) | PASS: --record 28 passed, release bars 29 passed (032f9f0 layout); own floorplan check fails | not run yet; lock, design, bench, coverage, mutants pass (78c7f53) | not run yet; lock, design, bench, coverage, mutants pass (e350d7a) |
+| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +16.0 SS, +164.7 TT, +233.7 FF ps | +16.0 SS, +163.7 TT, +233.2 FF ps | +16.0 SS, +163.7 TT, +233.0 FF ps | +16.1 SS, +177.5 TT, +234.1 FF ps | not routed yet; touched paths +41.8 ps at SS on placement estimates | not routed yet; touched paths +53.6 ps at SS on placement estimates |
+| Hold slack | 8 ps uncertainty | +14.4 SS, +13.0 TT, +4.5 FF ps | +14.4 SS, +12.7 TT, +2.9 FF ps | +15.0 SS, +12.8 TT, +4.4 FF ps | +15.8 SS, +11.2 TT, +8.9 FF ps | not routed yet | not routed yet |
+| Skew | within 80 ps, both clocks | 64.7 SS, 73.6 FF ps (own check, after the skew trim); SRAM pins -16.2 to +30.1 ps (SS), -25.9 to +32.8 ps (FF) from the mean | 64.6 SS, 73.6 FF ps (own check) | 65.2 SS, 73.9 FF ps (own check) | 53.4 SS, 41.9 FF ps (own check); SRAM pins -1.9 to +20.7 ps (SS), -13.4 to +25.7 ps (FF) from the mean | not run | not run |
 | Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | not run | not run |
-| Outline | 226.8 x 141.75 um, fixed at freeze | 226.8 x 141.75 um, 32,149 um2 (outline check passes) | same (frozen; frozen check passes) | same (frozen; frozen check passes) | 256.608 x 160.38 um, 41,155 um2, 46.3% utilization | frozen, 41,155 um2 | frozen, 41,155 um2 |
-| Static IR drop | within 3% per rail | 2.82% VSS, 2.14% VDD | 2.82% VSS, 2.14% VDD | 2.82% VSS, 2.14% VDD | 2.71% VSS, 2.38% VDD | not run | not run |
+| Outline | 226.8 x 141.75 um, fixed at freeze | 226.8 x 141.75 um, 32,149 um2 (outline check passes) | same (frozen; frozen check passes) | same (frozen; frozen check passes) | 256.608 x 160.38 um, 41,155 um2; floorplan check FAILS: 44.0% utilization on the placed database (band 44.0 to 48.0), 45.9% at sign-off | frozen, 41,155 um2 | frozen, 41,155 um2 |
+| Static IR drop | within 3% per rail | 2.82% VSS, 2.14% VDD | 2.82% VSS, 2.14% VDD | 2.82% VSS, 2.14% VDD | 2.70% VSS, 2.69% VDD | not run | not run |
 | Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | every item passes | every item passes | every item passes | not run | not run |
-| DRC, LVS | no class beyond a stock block's | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (89 of 442 windows) | not run | not run |
-| SLVT share | at most 32% | 4.7% of 88,519 cells | 4.7% of 88,669 cells | 4.7% of 88,551 cells | 1.2% | not run | not run |
-| Idle power | within 15% of workload | 10.3% at SS, extracted parasitics | 10.3% at SS, extracted parasitics | 10.3% at SS, extracted parasitics | 7.6% at SS, extracted parasitics | not run | not run |
+| DRC, LVS | no class beyond a stock block's | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 89 of 442 windows, lvs 7 of 7) | not run | not run |
+| SLVT share | at most 32% | 4.7% of 88,519 cells | 4.7% of 88,669 cells | 4.7% of 88,551 cells | 4.6% of 113,080 cells | not run | not run |
+| Idle power | within 15% of workload | 10.3% at SS, extracted parasitics | 10.3% at SS, extracted parasitics | 10.3% at SS, extracted parasitics | 8.7% at SS, extracted parasitics | not run | not run |
 | Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% over 32,513 cycles | 86.8% over 32,513 cycles | 84.6% over 33,423 cycles, over 4 bins a cycle | 84.6% (bench, eight lanes) | 84.6% over 33,423 cycles |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 20/20 | 100%/100%; mutants 100%, control 95% | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 19/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 |
 | Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | not run | not run |
 | Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL passes; netlist not run | RTL passes; netlist not run |
 | ECO instances | at most 400 |  | 150 (141 edit, 9 hold; none moved) | 32 (28 edit, 4 hold; none moved) |  | 182 after edit and size (none moved), before hold repair | 30 after edit (none moved), before hold repair |
 | Longest refill wait | 2 cycles (eco2) |  |  | 2 cycles (workload and write priority test) |  |  | 3 cycles at four lanes a bank (limit 3): workload, write priority and four-start tests |
-| Longest DMA write wait | measured (derivative) | not run |  | 4 cycles (workload and write priority test) | 8 cycles workload, 184 cycles four-start test |  | 4 cycles on the workload and the four-start test |
-| Cells | about 50,000 planned | 87,875 synthesized, 88,519 placed | 89,016 synthesized | 87,822 synthesized | 114,596 synthesized, 114,570 final; 228,000 planned |  |  |
+| Longest DMA write wait | measured (derivative) | not run |  | 4 cycles (workload and write priority test) | 8 cycles workload, 184 cycles four-start test (sign-off bench) |  | 4 cycles on the workload and the four-start test |
+| Cells | about 50,000 planned | 87,875 synthesized, 88,519 placed | 89,016 synthesized | 87,822 synthesized | 113,292 synthesized, 113,080 placed; 228,000 planned |  |  |
 
 Views of each revision are written by `make views` (GDS, LEF, Liberty for SS,
 TT and FF, both netlists, SPEF per corner, SDC per mode, pin order). The pin
@@ -131,7 +147,11 @@ release 1.2 run: 549 rows of pin order and 509 LEF pins in each).
 
 - Release 1.0 (the base, eco1 and eco2) and release 1.1 (`jilin_bsp8`)
   hold the stopped-decoder fault that commit 60c67c9 mends. The derivative
-  and its revisions are not laid out from the mended RTL yet.
+  is laid out from the mended RTL; its revisions are not.
+- jilin_bsp8 (mended): the floorplan check fails, reading 44.0% utilization
+  on the placed database against its band of 46 +/- 2 points. The outline
+  was fixed from the first eight-lane synthesis, and the mended netlist has
+  1,304 fewer cells (`runs/stopped-decoder.rst`).
 - The tree alone leaves the base 84.4 ps of skew at SS, over the
   specification's 80; the skew trim after the closure brings it to 64.7 ps
   at SS and 73.6 ps at FF, which leaves 6.4 ps at FF (`runs/stopped-decoder.rst`).
@@ -174,22 +194,15 @@ release 1.2 run: 549 rows of pin order and 509 LEF pins in each).
   of eco2 beside eco1's route, whose process had a raised OOM score
   (`runs/stopped-decoder.rst`).
 - The floorplan check traces chains only on the placed database.
-- jilin_bsp8: the base's closure leaves it 22.9 ps short at SS and one net
-  over the slew limit, so the derivative has an own stage after the closure
-  (`bsp8/setup.tcl`) that clones 30 high-fanout buffers, routes every net a
-  second time (about an hour at 37 GB, alone on the machine) and swaps 561
-  cells to a faster flavour. It also carries the base's 60 ps range update
-  margin for eco1, which it does not need.
-- jilin_bsp8: its build folder began empty at cce253c, and the stages up to
-  the closure ran there. Later commits left their stamps equal. The setup
-  stage's route session ran at 41d8ad2 and stopped after writing its database
-  on a Tcl error that 32e226b fixes, and the rest of the stage and the finish
-  ran at 32e226b on that database (`runs/bsp8.rst`). A rebuild from an empty
-  folder at f889a12 gave the same `final.odb` byte for byte
-  (`runs/bsp8-eco.rst`).
-- jilin_bsp8: its views were not compared with the base's
-  (`make bsp8-views-compare`); the derivative's views were lost with the
-  machine before the base's were written again.
+- jilin_bsp8: the base's closure leaves it 0.9 ps from a setup miss at SS
+  (22.9 ps short on release 1.1's netlist), so the derivative has an own
+  stage after the closure (`bsp8/setup.tcl`) that clones the drivers of the
+  slowest nets (30), routes every net a second time (about an hour at 36 GB,
+  alone on the machine) and swaps cells to a faster flavour where setup
+  needs it (none in the mended layout). It also carries the base's 60 ps
+  range update margin for eco1, which it does not need.
+- jilin_bsp8 (mended): built once, by `make bsp8-final` from an empty
+  `build/bsp8/` at 032f9f0; no second build has confirmed its `final.odb`.
 - The derivative's setup stage repeats the closure's retry of pins without
   access, because the base's closure script must keep its content.
 - jilin_bsp8: the idle-power check takes the bench's real-valued variables
@@ -240,7 +253,7 @@ Python 3.11. `make images` also needs Debian's `xvfb` and ImageMagick.
 | `make bsp8-signoff`, `bsp8-release`, `bsp8-views` | the derivative's sign-off with every own check, its release bars and its views (macro `jilin_bsp8`) |
 | `make bsp8-skew`, `-lanes`, `-idle-power`, `-scan-sim`, `-xcheck`, `-xcheck-netlist`, `-floorplan-check`, `-images` | the derivative's own checks |
 | `make cases8`, `make selftest8` | the eight-lane cases in `tests/cases8/` and their self-check |
-| `make bsp8-eco1`, `make bsp8-eco2` | the revisions of the derivative: sources patched into `build/bsp8/ecoN/src/`, synthesis, the ECO stage on release 1.1's `final.odb` (stopped on any other start, `runs/bsp8/release-1.1.sha256`), finish and GDS |
+| `make bsp8-eco1`, `make bsp8-eco2` | the revisions of the derivative: sources patched into `build/bsp8/ecoN/src/`, synthesis, the ECO stage on the mended derivative's `final.odb` (stopped on any other start, `runs/bsp8/release-1.3.sha256`), finish and GDS |
 | `make bsp8-eco1-signoff`, `bsp8-eco2-signoff`, `-release`, `-views`, `bsp8-eco-views-compare` | sign-off of a revision with every own check, its release bars, its views (macro `jilin_bsp8`) and the pin comparison with the derivative's views |
 | `make bsp8-eco1-cases`, `bsp8-eco2-cases`, `bsp8-eco2-refill-wait` | a revision's eight-lane cases (written into its `tests.patch`) and eco2's refill-wait check at four lanes a bank |
 
