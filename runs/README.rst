@@ -307,3 +307,13 @@ specification's uncertainty. Records of the runs are beside this file.
      - 0 (DRC beyond stock)
      - 14,345
      - stopped-decoder.rst
+   * - jilin_bsp8_eco1 and jilin_bsp8_eco2 on the mended derivative, ``make -j2 bsp8-eco1 bsp8-eco2``, ``bsp8-ecoN-signoff``, ``bsp8-ecoN-release``
+     - 2d32406
+     - ECO route, sign-off (``--record``), release bars, own checks, views; release 1.3
+     - +16.0, +16.1 (SS)
+     - 0
+     - +7.7, +7.8 (FF)
+     - 0
+     - 0 (DRC beyond stock)
+     - 14,362; 14,350
+     - stopped-decoder.rst

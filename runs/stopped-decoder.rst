@@ -566,12 +566,190 @@ views of release 1.2.
 
 The derivative is not declared a release: its floorplan check fails, and
 release 1.3 also needs its two revisions.
+Revisions of the mended derivative
+----------------------------------
+
+``make -j2 bsp8-eco1 bsp8-eco2`` at commit 2d32406 (8 threads a session,
+12:05 to 13:46; the two revisions' sessions took turns on the route lock)
+ran both ECO stages on the mended derivative. Each stage checked its start
+against the release 1.3 record first::
+
+  start build/bsp8/eco2/start.odb: sha256 7f5608135e75f7c33166cf5b5954246d1865e6c76543c9f7303f4cdf564f6162, release 1.3 record 7f5608135e75f7c33166cf5b5954246d1865e6c76543c9f7303f4cdf564f6162
+  start build/bsp8/eco1/start.odb: sha256 7f5608135e75f7c33166cf5b5954246d1865e6c76543c9f7303f4cdf564f6162, release 1.3 record 7f5608135e75f7c33166cf5b5954246d1865e6c76543c9f7303f4cdf564f6162
+
+The stages printed (touched paths only; the edit and size sessions on
+placement estimates, the report session on extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - jilin_bsp8_eco1
+     - jilin_bsp8_eco2
+   * - edit
+     - 177 instances (17 of them from repair), none moved, 344 nets;
+       setup -18.1 ps at SS, 2 endpoints under the margin; shift hold
+       -43.6 ps
+     - 30 instances, none moved, 61 nets; setup -63.7 ps at SS, 250
+       endpoints under the margin
+   * - size
+     - no cell added; setup +38.4 ps at SS
+     - 1 cell added by setup repair; setup +25.7 ps at SS
+   * - hold repair and detailed route (``fast``)
+     - 14 hold buffers (1 for ``func``, 13 for ``shift``), 88 fill cells
+       taken out; route 12:53 to 13:35 (after eco2's, on the lock),
+       0 violations, 0 antenna violations
+     - 1 hold buffer; route 12:10 to 12:48, 0 violations, 0 antenna
+       violations
+   * - report
+     - 191 instances, none moved, 366 nets routed again; setup +48.7 ps,
+       hold +42.2 ps
+     - 32 instances, none moved, 63 nets routed again; setup +25.3 ps,
+       hold +42.5 ps
+
+eco1 carries 14 instances fewer than on release 1.1's database after edit
+and size (177 against 182, ``runs/bsp8-eco.rst``), and 191 in all, under the
+specification's 400. The peak memory of a detailed route was about 36 GB
+(37 to 38 GB used on the machine).
+
+``final.odb`` SHA-256::
+
+  34190f2c56a2ee5e6af50943fc553f659ecdf63fcfd7cfa2e3c03572c97658c3  build/bsp8/eco1/final.odb
+  a3738684b2304d20f267e06436789a9beccceb3c6a8a5d590eac644aab2d9376  build/bsp8/eco2/final.odb
+
+Sign-off with ``--record`` (``make bsp8-eco2-signoff`` 13:39 to 14:34, 55:13,
+14.0 GB at most in one process, about 25 GB on the machine;
+``make bsp8-eco1-signoff`` from 14:20, beside eco2's own checks and then
+eco2's release run)::
+
+  SIGNOFF PASS jilin_bsp8_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS jilin_bsp8_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - jilin_bsp8 (032f9f0)
+     - jilin_bsp8_eco1
+     - jilin_bsp8_eco2
+   * - setup at SS, TT, FF (ps)
+     - +16.1, +177.5, +234.1
+     - +16.0, +176.7, +233.3
+     - +16.1, +177.4, +235.7
+   * - hold at SS, TT, FF (ps)
+     - +15.8, +11.2, +8.9
+     - +14.4, +9.9, +7.7
+     - +14.5, +9.9, +7.8
+   * - worst setup at SS; worst hold at FF
+     - the same two paths in all three: ``g_lane[1].u_lane/u_decoder/held_context[25]``
+       to ``u_window/entry_value[2][23]``; ``u_issue/bc_op[58]`` to
+       ``u_regs/status_q[6]`` (its scan input)
+     -
+     -
+   * - IR drop VSS, VDD
+     - 2.70%, 2.69%
+     - 2.70%, 2.69%
+     - 2.70%, 2.69%
+   * - DRC, LVS
+     - 0 beyond stock (18,798 stock markers); 7 of 7
+     - 0 beyond stock (18,812); 7 of 7
+     - 0 beyond stock (18,809); 7 of 7
+   * - synthesized, placed cells; cell area
+     - 113,292; 113,080; 14,345.2 um2
+     - 114,541; 113,271; 14,362.5 um2
+     - 113,182; 113,112; 14,349.9 um2
+   * - ECO instances
+     -
+     - 191
+     - 32
+   * - workload power at SS
+     - 56.67 mW
+     - 56.69 mW
+     - 56.68 mW
+   * - mean ``clk`` arrival SS, TT, FF (ps)
+     - 288.9, 215.0, 175.0
+     - 288.9, 215.0, 175.0
+     - 288.9, 215.0, 175.0
+   * - mean ``lite_clk`` arrival SS, TT, FF (ps)
+     - 309.6, 226.0, 180.8
+     - 310.3, 226.6, 181.4
+     - 310.1, 226.4, 181.2
+   * - lines, branches; mutants, control mutants
+     - 100%, 100%; 29 of 30, 19 of 20
+     - 100%, 100%; 29 of 30, 20 of 20
+     - 100%, 100%; 29 of 30, 20 of 20
+   * - context-coded bin rate; longest DMA write wait
+     - 84.6%; 8 and 184 cycles
+     - 84.6%; 8 and 184 cycles
+     - 84.6%; 4 cycles
+
+The surviving mutant of each revision's draw is the one listed for the
+derivative (bit 0 of the range that a terminate bin of 1 keeps, stuck at 0).
+``runs/signoff.csv`` took both revisions' figures.
+
+The own checks printed, eco2::
+
+  slow: 11711 registers of both clocks, mean 289.0 ps, skew 53.4 ps (limit 80)
+  fast: 11711 registers of both clocks, mean 175.0 ps, skew 41.8 ps (limit 80)
+  VT CHECK PASSED: SLVT 4.6% of 113112 cells, limit 32%
+  OUTLINE CHECK PASSED
+  ratio idle to workload 8.7%, limit 15%, SS corner, extracted parasitics
+  16 passed, 0 failed                  (scan shift)
+  4 passed, 0 failed                   (netlist four-state check)
+  FIGURE refill_wait_max_cycles 3
+  FIGURE write_wait_max_cycles 4
+  FIGURE start_refill_wait_max_cycles 3
+
+and eco1::
+
+  slow: 11706 registers of both clocks, mean 289.0 ps, skew 53.2 ps (limit 80)
+  fast: 11706 registers of both clocks, mean 175.0 ps, skew 41.6 ps (limit 80)
+  VT CHECK PASSED: SLVT 4.6% of 113271 cells, limit 32%
+  OUTLINE CHECK PASSED
+  ratio idle to workload 8.7%, limit 15%, SS corner, extracted parasitics
+  16 passed, 0 failed                  (scan shift)
+  4 passed, 0 failed                   (netlist four-state check)
+
+The RTL four-state checks passed as well. ``make bsp8-eco2-signoff`` ended
+with exit status 0; ``make bsp8-eco1-signoff`` (14:20 to 15:15, 54:25,
+15.9 GB at most in one process) ended with exit status 0 as well. The revisions have no placement of their
+own, and their rules do not run the floorplan check, which traces the placed
+database.
+
+Views (``make bsp8-eco2-views`` 13:08 to 13:18, beside eco1's route, and
+``make bsp8-eco1-views`` 13:47 to 13:57, 1.9 GB at most) were written for
+each corner in a session of its own; clock to ``res_valid`` is 475.9, 347.3
+and 275.6 ps (eco1) and 475.8, 347.2 and 275.6 ps (eco2) at SS, TT and FF,
+against the derivative's 474.7, 346.1 and 274.6. ``make
+bsp8-eco-views-compare``::
+
+  pins: build/bsp8/views holds 555 rows of pin order and 509 LEF pins
+  pins: build/bsp8/eco1/views has the same pin order (555 rows) and LEF pins (509) as build/bsp8/views
+  pins: build/bsp8/eco2/views has the same pin order (555 rows) and LEF pins (509) as build/bsp8/views
+
+Release bars (``make bsp8-eco2-release`` 14:40 to 15:15 beside eco1's own
+checks, ``make bsp8-eco1-release`` 15:15 to 15:50 alone; 34:48 and 34:45)::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS jilin_bsp8_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS jilin_bsp8_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.3 is declared with these three databases: ``jilin_bsp8`` (032f9f0's
+layout) and its two revisions. Every sign-off verdict is SIGNOFF PASS and
+every own check passes, except the derivative's floorplan check (44.0%
+utilization on its placed database, band 46 +/- 2). The outline is fixed
+at RTL freeze and the band is the specification's starting utilization, so
+neither was changed; the release carries the miss, written down in the
+README's Known weaknesses. It replaces release 1.1.
+
+
 Not run
 -------
 
 - The fast corner's skew on the 1415d3d layout, because the skew check stops
   at the first corner that fails; it was read afterwards on a kept copy.
-- The revisions of the mended derivative: their ECO stages on
-  ``runs/bsp8/release-1.3.sha256``'s database, sign-off, release bars and
-  views. Their synthesis ran (``make bsp8-eco1-synth``, ``bsp8-eco2-synth``).
-- A second build of the mended derivative, to confirm its ``final.odb``.
+- A second build of the mended derivative and its revisions, to confirm
+  their ``final.odb`` files.
+- The floorplan check on the revisions, which have no placed database of
+  their own.
