@@ -610,8 +610,10 @@ base's, so the port timing windows, the reset sequence and the
 base's arbitration (a refill wins over a DMA write) and no ``PROFILE`` bit,
 and reads ``ID`` 0x4253_3801. Its two revisions are described below.
 
-It is released as release 1.1. Its figures come from the sign-off run of that
-release (run record Derivative jilin_bsp8):
+It is released as release 1.3, laid out from the mended lane decoder, which
+replaces release 1.1 (that release holds the stopped-decoder fault). Its
+figures come from the sign-off run of its layout at commit 032f9f0 (run
+record Stopped decoder, section Derivative from the mended decoder):
 
 .. list-table::
    :header-rows: 1
@@ -633,16 +635,16 @@ release (run record Derivative jilin_bsp8):
    * - Straps
      - the base's grid: M9 and M8 at 10.8 um pitch, M5 straps, M1 and M2 rails
    * - Static IR drop
-     - 2.71% on VSS and 2.38% on VDD at the bumps, with 3 mW a stream bank
+     - 2.70% on VSS and 2.69% on VDD at the bumps, with 3 mW a stream bank
        and 1.5 mW a context bank (18 mW of SRAM load), which leaves the top
-       0.29% of the 3% budget on VSS
+       0.30% of the 3% budget on VSS
    * - Clock insertion delay
-     - mean register arrival after the ``clk`` pin of 289.0 ps at SS,
-       215.0 ps at TT and 174.9 ps at FF (``lite_clk`` registers 313.2,
-       228.0 and 181.7 ps), from sign-off; the top's clock must reach
+     - mean register arrival after the ``clk`` pin of 288.9 ps at SS,
+       215.0 ps at TT and 175.0 ps at FF (``lite_clk`` registers 309.6,
+       226.0 and 180.8 ps), from sign-off; the top's clock must reach
        ``clk`` earlier than its own registers by that mean
    * - SRAM clock pins
-     - -6.4 to +19.1 ps at SS and -21.2 to +25.0 ps at FF from the register
+     - -1.9 to +20.7 ps at SS and -13.4 to +25.7 ps at FF from the register
        mean
    * - Scan
      - 16 chains on the base's scan ports, twelve of 778 flops and four of
@@ -655,7 +657,7 @@ The hand-off views are those of the base (GDS, LEF, Liberty at SS, TT and
 FF, netlists, SPEF per corner, SDC per mode, pin order), written by
 ``make bsp8-views`` with the macro, cell and module name ``jilin_bsp8`` in
 every file and file name, so that both macros can sit in one SoC. Hold at FF
-inside the derivative is +7.4 ps (the base's +4.5 ps).
+inside the derivative is +8.9 ps (the base's +4.5 ps).
 
 The DMA owner must allow for the second figure. A ``LANE_START`` that makes
 the lanes of a bank drop the rest of their substreams holds writes to that
@@ -668,7 +670,7 @@ Revisions of jilin_bsp8
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The eight-lane macro takes the same two changes as the base, each as a
-revision of release 1.1's database on its own. Every view of a revision
+revision of release 1.3's database of ``jilin_bsp8`` on its own. Every view of a revision
 keeps the macro name ``jilin_bsp8``, so software tells them apart by ``ID``.
 
 .. list-table::
@@ -685,7 +687,7 @@ keeps the macro name ``jilin_bsp8``, so software tells them apart by ``ID``.
      - see Revisions above
      - ``build/flow/``, ``build/eco/ecoN/``
    * - ``jilin_bsp8``
-     - derivative (release 1.1)
+     - derivative (release 1.3)
      - 0x4253_3801
      - none
      - ``build/bsp8/flow/final.odb``
@@ -721,7 +723,33 @@ refill loses at most 3 cycles (2 on the six-lane eco2). The bench measured:
      - 3 cycles
 
 ``jilin_bsp8_eco1`` adds the ``PROFILE`` register and its read path and about
-15 cells to each lane, 182 instances on the edit and size sessions
-(``jilin_bsp8_eco2`` 30). The counts after hold repair and routing, the
-sign-off figures and the views of both revisions are not yet available (run
-record Revisions of jilin_bsp8).
+15 cells to each lane: 191 instances on release 1.3's database of
+``jilin_bsp8``, 14 of them hold buffers (``jilin_bsp8_eco2`` 32, one of them
+a hold buffer), none moved. Both revisions pass sign-off and the release
+bars (run record Stopped decoder, section Revisions of the mended
+derivative):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``jilin_bsp8_eco1``
+     - ``jilin_bsp8_eco2``
+   * - Mean register arrival after ``clk`` at SS, TT, FF
+     - 288.9, 215.0, 175.0 ps
+     - 288.9, 215.0, 175.0 ps
+   * - Mean ``lite_clk`` register arrival at SS, TT, FF
+     - 310.3, 226.6, 181.4 ps
+     - 310.1, 226.4, 181.2 ps
+   * - Static IR drop, VSS and VDD
+     - 2.70%, 2.69%
+     - 2.70%, 2.69%
+   * - Setup at SS; hold at FF
+     - +16.0 ps; +7.7 ps
+     - +16.1 ps; +7.8 ps
+   * - Clock to ``res_valid`` at SS, TT, FF (Liberty)
+     - 475.9, 347.3, 275.6 ps
+     - 475.8, 347.2, 275.6 ps
+
+The pin order and LEF pins of both revisions' views equal the derivative's.
+The SRAM clock pin offsets above were read on the derivative only.

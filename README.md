@@ -29,6 +29,18 @@ the release bars, and every own check; their views have the same pin order
 and LEF pins, so release 1.2 stands for the base, eco1 and eco2 and
 replaces release 1.0.
 
+Release 1.3 is the eight-lane derivative `jilin_bsp8` and its revisions
+`jilin_bsp8_eco1` and `jilin_bsp8_eco2` laid out from the mended decoder:
+the derivative from an empty `build/bsp8/` at commit 032f9f0, the revisions'
+ECO stages on its `final.odb` at commit 2d32406 (`runs/stopped-decoder.rst`).
+All three pass the sign-off command with `--record` and under the release
+bars, and their views have the same pin order and LEF pins. Every own check
+passes except the derivative's floorplan check (44.0% utilization on its
+placed database against the band of 46 +/- 2 points), a listed miss: the
+outline is fixed at RTL freeze and the band is not changed, so release 1.3
+is declared with that miss written down (Known weaknesses). It replaces
+release 1.1.
+
 The decoder was mended at commit 60c67c9: a terminate bin of 1 on a decoder
 that is already stopped keeps its range, so every later `TERM` returns 1 and
 the first bin of a later run is the one that the interface defines, however
@@ -69,15 +81,25 @@ decoder and passes on the mended one at six and eight lanes.
   of 46 +/- 2 points (45.9% at sign-off). Views written; their port sides
   and LEF pin directions equal the base's (`make bsp8-views-compare`).
   Release bars (`make bsp8-release`): SIGNOFF PASS, 29 passed.
-- jilin_bsp8_eco1 and jilin_bsp8_eco2: synthesized from the mended sources;
-  their ECO stages on the mended derivative, sign-off and views are not run.
-  Release 1.3 is not built.
+- jilin_bsp8_eco1: 191 instances on the mended derivative's database (177
+  from the edit, 17 of them from its repair, and 14 hold buffers), none
+  moved, 366 nets routed again. SIGNOFF PASS with `--record` (29 passed)
+  and under the release bars (30 passed); every own check of its rules
+  passes (the floorplan check does not run on a revision), with
+  setup +16.0 ps at SS, hold +7.7 ps at FF, skew 53.2 ps at SS and 41.6 ps
+  at FF, IR drop 2.70% on VSS and 2.69% on VDD.
+- jilin_bsp8_eco2: 32 instances (30 from the edit, 1 from setup repair, 1
+  hold buffer), none moved, 63 nets routed again. SIGNOFF PASS with
+  `--record` (29 passed) and under the release bars (30 passed); every own
+  check of its rules passes, with setup +16.1 ps at SS, hold +7.8 ps at FF, skew 53.4 ps
+  at SS and 41.8 ps at FF, IR drop 2.70%/2.69%, refill wait 3 cycles and
+  DMA write wait 4 cycles at four lanes a bank.
 
 Release 1.0 (the base, eco1 and eco2, commit 9c21a20, `runs/release.rst`)
 and release 1.1 (`jilin_bsp8`, below) hold the stopped-decoder fault and
 keep their figures in their run records.
 
-Release 1.1 is the eight-lane derivative `jilin_bsp8` (same RTL at
+Release 1.1 was the eight-lane derivative `jilin_bsp8` (same RTL at
 `LANES = 8`, ten SRAMs, its own outline of 256.608 by 160.38 um), whose
 layout comes from commit 32e226b: SIGNOFF PASS with `--record` (setup
 +10.4 ps at SS, hold +7.4 ps at FF, IR 2.71%) and under the release bars,
@@ -91,10 +113,9 @@ were judged at placement on release 1.1's `final.odb` (`runs/bsp8-eco.rst`),
 and their sources, eight-lane cases and bench pass sign-off's lock, design,
 bench, coverage and mutant checks with the mended decoder. Their ECO stages
 start only from the database recorded in `runs/bsp8/release-1.3.sha256`, the
-mended derivative's `final.odb`; `runs/bsp8/release-1.1.sha256` records
-release 1.1's, on which they were judged, and the stage rules of commit
-032f9f0 check against it. Hold repair, their detailed routes, sign-off and
-views are not run.
+mended derivative's `final.odb`, and ran there for release 1.3;
+`runs/bsp8/release-1.1.sha256` records release 1.1's, on which they were
+judged, and the stage rules of commit 032f9f0 check against it.
 
 ![Derivative placement by lane](runs/bsp8/lanes.png)
 
@@ -107,51 +128,58 @@ its congestion map).
 
 Figures of release 1.2 are from its run at commit eee7979 from an empty
 `build/` (`runs/stopped-decoder.rst`, `runs/signoff.csv`), those of
-jilin_bsp8 from its layout and sign-off of the mended decoder at 032f9f0
-(`runs/stopped-decoder.rst`; release 1.1's are in `runs/bsp8.rst`), and
-those of its revisions from the runs of commits 78c7f53 and e350d7a and the
-stage sessions of df2e217 on release 1.1's database (`runs/bsp8-eco.rst`). Release 1.0's figures are in
+release 1.3 from the derivative's layout and sign-off at 032f9f0 and its
+revisions' ECO stages, sign-off and release runs at 2d32406
+(`runs/stopped-decoder.rst`; release 1.1's are in `runs/bsp8.rst`, the
+revisions' first sessions on release 1.1's database in
+`runs/bsp8-eco.rst`). Release 1.0's figures are in
 `runs/release.rst`; it and release 1.1 hold the stopped-decoder fault. The
 SRAMs have typical-only timing views, derated by 10%, so every figure that
 rests on them is an estimate. Setup is the worst functional path and hold the
 worst of both modes.
 
-| Target | Specification | Base, release 1.2 | eco1, release 1.2 | eco2, release 1.2 | jilin_bsp8, mended (layout of 032f9f0, runs/stopped-decoder.rst) | jilin_bsp8_eco1 (runs/bsp8-eco.rst) | jilin_bsp8_eco2 (runs/bsp8-eco.rst) |
+| Target | Specification | Base, release 1.2 | eco1, release 1.2 | eco2, release 1.2 | jilin_bsp8, release 1.3 (layout of 032f9f0) | jilin_bsp8_eco1, release 1.3 (2d32406) | jilin_bsp8_eco2, release 1.3 (2d32406) |
 |---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, release bars | PASS: --record 28 passed, release bars 29 passed (eee7979) | PASS: --record 29 passed, release bars 30 passed (eee7979) | PASS: --record 29 passed, release bars 30 passed (eee7979) | PASS: --record 28 passed, release bars 29 passed (032f9f0 layout); own floorplan check fails | not run yet; lock, design, bench, coverage, mutants pass (78c7f53) | not run yet; lock, design, bench, coverage, mutants pass (e350d7a) |
-| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +16.0 SS, +164.7 TT, +233.7 FF ps | +16.0 SS, +163.7 TT, +233.2 FF ps | +16.0 SS, +163.7 TT, +233.0 FF ps | +16.1 SS, +177.5 TT, +234.1 FF ps | not routed yet; touched paths +41.8 ps at SS on placement estimates | not routed yet; touched paths +53.6 ps at SS on placement estimates |
-| Hold slack | 8 ps uncertainty | +14.4 SS, +13.0 TT, +4.5 FF ps | +14.4 SS, +12.7 TT, +2.9 FF ps | +15.0 SS, +12.8 TT, +4.4 FF ps | +15.8 SS, +11.2 TT, +8.9 FF ps | not routed yet | not routed yet |
-| Skew | within 80 ps, both clocks | 64.7 SS, 73.6 FF ps (own check, after the skew trim); SRAM pins -16.2 to +30.1 ps (SS), -25.9 to +32.8 ps (FF) from the mean | 64.6 SS, 73.6 FF ps (own check) | 65.2 SS, 73.9 FF ps (own check) | 53.4 SS, 41.9 FF ps (own check); SRAM pins -1.9 to +20.7 ps (SS), -13.4 to +25.7 ps (FF) from the mean | not run | not run |
-| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | not run | not run |
-| Outline | 226.8 x 141.75 um, fixed at freeze | 226.8 x 141.75 um, 32,149 um2 (outline check passes) | same (frozen; frozen check passes) | same (frozen; frozen check passes) | 256.608 x 160.38 um, 41,155 um2; floorplan check FAILS: 44.0% utilization on the placed database (band 44.0 to 48.0), 45.9% at sign-off | frozen, 41,155 um2 | frozen, 41,155 um2 |
-| Static IR drop | within 3% per rail | 2.82% VSS, 2.14% VDD | 2.82% VSS, 2.14% VDD | 2.82% VSS, 2.14% VDD | 2.70% VSS, 2.69% VDD | not run | not run |
-| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | every item passes | every item passes | every item passes | not run | not run |
-| DRC, LVS | no class beyond a stock block's | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 89 of 442 windows, lvs 7 of 7) | not run | not run |
-| SLVT share | at most 32% | 4.7% of 88,519 cells | 4.7% of 88,669 cells | 4.7% of 88,551 cells | 4.6% of 113,080 cells | not run | not run |
-| Idle power | within 15% of workload | 10.3% at SS, extracted parasitics | 10.3% at SS, extracted parasitics | 10.3% at SS, extracted parasitics | 8.7% at SS, extracted parasitics | not run | not run |
-| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% over 32,513 cycles | 86.8% over 32,513 cycles | 84.6% over 33,423 cycles, over 4 bins a cycle | 84.6% (bench, eight lanes) | 84.6% over 33,423 cycles |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 19/20 | 100%/100%; 30/30, 20/20 | 100%/100%; 30/30, 20/20 |
-| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | not run | not run |
-| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL passes; netlist not run | RTL passes; netlist not run |
-| ECO instances | at most 400 |  | 150 (141 edit, 9 hold; none moved) | 32 (28 edit, 4 hold; none moved) |  | 182 after edit and size (none moved), before hold repair | 30 after edit (none moved), before hold repair |
-| Longest refill wait | 2 cycles (eco2) |  |  | 2 cycles (workload and write priority test) |  |  | 3 cycles at four lanes a bank (limit 3): workload, write priority and four-start tests |
-| Longest DMA write wait | measured (derivative) | not run |  | 4 cycles (workload and write priority test) | 8 cycles workload, 184 cycles four-start test (sign-off bench) |  | 4 cycles on the workload and the four-start test |
-| Cells | about 50,000 planned | 87,875 synthesized, 88,519 placed | 89,016 synthesized | 87,822 synthesized | 113,292 synthesized, 113,080 placed; 228,000 planned |  |  |
+| Sign-off | SIGNOFF PASS, release bars | PASS: --record 28 passed, release bars 29 passed (eee7979) | PASS: --record 29 passed, release bars 30 passed (eee7979) | PASS: --record 29 passed, release bars 30 passed (eee7979) | PASS: --record 28 passed, release bars 29 passed (032f9f0 layout); own floorplan check fails | PASS: --record 29 passed, release bars 30 passed | PASS: --record 29 passed, release bars 30 passed |
+| Setup slack | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | +16.0 SS, +164.7 TT, +233.7 FF ps | +16.0 SS, +163.7 TT, +233.2 FF ps | +16.0 SS, +163.7 TT, +233.0 FF ps | +16.1 SS, +177.5 TT, +234.1 FF ps | +16.0 SS, +176.7 TT, +233.3 FF ps | +16.1 SS, +177.4 TT, +235.7 FF ps |
+| Hold slack | 8 ps uncertainty | +14.4 SS, +13.0 TT, +4.5 FF ps | +14.4 SS, +12.7 TT, +2.9 FF ps | +15.0 SS, +12.8 TT, +4.4 FF ps | +15.8 SS, +11.2 TT, +8.9 FF ps | +14.4 SS, +9.9 TT, +7.7 FF ps | +14.5 SS, +9.9 TT, +7.8 FF ps |
+| Skew | within 80 ps, both clocks | 64.7 SS, 73.6 FF ps (own check, after the skew trim); SRAM pins -16.2 to +30.1 ps (SS), -25.9 to +32.8 ps (FF) from the mean | 64.6 SS, 73.6 FF ps (own check) | 65.2 SS, 73.9 FF ps (own check) | 53.4 SS, 41.9 FF ps (own check); SRAM pins -1.9 to +20.7 ps (SS), -13.4 to +25.7 ps (FF) from the mean | 53.2 SS, 41.6 FF ps (own check) | 53.4 SS, 41.8 FF ps (own check) |
+| Port budgets | 470, 640, 530 and 1,180 ps | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass | sdc, constrained, clocks, exceptions pass |
+| Outline | 226.8 x 141.75 um, fixed at freeze | 226.8 x 141.75 um, 32,149 um2 (outline check passes) | same (frozen; frozen check passes) | same (frozen; frozen check passes) | 256.608 x 160.38 um, 41,155 um2; floorplan check FAILS: 44.0% utilization on the placed database (band 44.0 to 48.0), 45.9% at sign-off | same (frozen; frozen and outline checks pass; no placement of its own, floorplan check not run) | same (frozen; frozen and outline checks pass; no placement of its own, floorplan check not run) |
+| Static IR drop | within 3% per rail | 2.82% VSS, 2.14% VDD | 2.82% VSS, 2.14% VDD | 2.82% VSS, 2.14% VDD | 2.70% VSS, 2.69% VDD | 2.70% VSS, 2.69% VDD | 2.70% VSS, 2.69% VDD |
+| Slew, capacitance | Liberty limits at SS, TT, FF | every item passes | every item passes | every item passes | every item passes | every item passes | every item passes |
+| DRC, LVS | no class beyond a stock block's | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 69 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 89 of 442 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 89 of 442 windows, lvs 7 of 7) | pass (drc 0 beyond stock on 89 of 442 windows, lvs 7 of 7) |
+| SLVT share | at most 32% | 4.7% of 88,519 cells | 4.7% of 88,669 cells | 4.7% of 88,551 cells | 4.6% of 113,080 cells | 4.6% of 113,271 cells | 4.6% of 113,112 cells |
+| Idle power | within 15% of workload | 10.3% at SS, extracted parasitics | 10.3% at SS, extracted parasitics | 10.3% at SS, extracted parasitics | 8.7% at SS, extracted parasitics | 8.7% at SS, extracted parasitics | 8.7% at SS, extracted parasitics |
+| Context-coded bin rate | at least 80% of peak | 86.8% over 32,513 cycles | 86.8% over 32,513 cycles | 86.8% over 32,513 cycles | 84.6% over 33,423 cycles, over 4 bins a cycle | 84.6% over 33,423 cycles | 84.6% over 33,423 cycles |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 19/20 | 100%/100%; 29/30, 20/20 | 100%/100%; 29/30, 20/20 |
+| Scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
+| Four-state reset | no unknown control output | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass |
+| ECO instances | at most 400 |  | 150 (141 edit, 9 hold; none moved) | 32 (28 edit, 4 hold; none moved) |  | 191 (177 edit, 14 hold; none moved) | 32 (30 edit, 1 setup repair, 1 hold; none moved) |
+| Longest refill wait | 2 cycles (eco2) |  |  | 2 cycles (workload and write priority test) |  |  | 3 cycles at four lanes a bank (limit 3): workload, write priority and four-start tests (own check on the release 1.3 sources) |
+| Longest DMA write wait | measured (derivative) | not run |  | 4 cycles (workload and write priority test) | 8 cycles workload, 184 cycles four-start test (sign-off bench) | 8 cycles workload, 184 cycles four-start test (sign-off bench) | 4 cycles on the workload, write priority and four-start tests |
+| Cells | about 50,000 planned | 87,875 synthesized, 88,519 placed | 89,016 synthesized | 87,822 synthesized | 113,292 synthesized, 113,080 placed; 228,000 planned | 114,541 synthesized, 113,271 placed | 113,182 synthesized, 113,112 placed |
 
 Views of each revision are written by `make views` (GDS, LEF, Liberty for SS,
 TT and FF, both netlists, SPEF per corner, SDC per mode, pin order). The pin
 order and the LEF pins of the three are equal (`scripts/compare_pins.tcl`,
-release 1.2 run: 549 rows of pin order and 509 LEF pins in each).
+release 1.2 run: 549 rows of pin order and 509 LEF pins in each), and so
+are those of `jilin_bsp8` and its two revisions (`make
+bsp8-eco-views-compare`, release 1.3 run: 555 rows of pin order and 509 LEF
+pins in each).
 
 ## Known weaknesses
 
 - Release 1.0 (the base, eco1 and eco2) and release 1.1 (`jilin_bsp8`)
-  hold the stopped-decoder fault that commit 60c67c9 mends. The derivative
-  is laid out from the mended RTL; its revisions are not.
-- jilin_bsp8 (mended): the floorplan check fails, reading 44.0% utilization
-  on the placed database against its band of 46 +/- 2 points. The outline
-  was fixed from the first eight-lane synthesis, and the mended netlist has
-  1,304 fewer cells (`runs/stopped-decoder.rst`).
+  hold the stopped-decoder fault that commit 60c67c9 mends; releases 1.2
+  and 1.3 replace them.
+- jilin_bsp8 (release 1.3): the floorplan check fails, reading 44.0%
+  utilization on the placed database against its band of 46 +/- 2 points.
+  The outline was fixed from the first eight-lane synthesis, and the mended
+  netlist has 1,304 fewer cells (`runs/stopped-decoder.rst`). The outline
+  stays frozen and the band unchanged; release 1.3 carries the miss. The
+  revisions have no placement of their own, so the check does not run on
+  them.
 - The tree alone leaves the base 84.4 ps of skew at SS, over the
   specification's 80; the skew trim after the closure brings it to 64.7 ps
   at SS and 73.6 ps at FF, which leaves 6.4 ps at FF (`runs/stopped-decoder.rst`).
@@ -201,8 +229,9 @@ release 1.2 run: 549 rows of pin order and 509 LEF pins in each).
   alone on the machine) and swaps cells to a faster flavour where setup
   needs it (none in the mended layout). It also carries the base's 60 ps
   range update margin for eco1, which it does not need.
-- jilin_bsp8 (mended): built once, by `make bsp8-final` from an empty
-  `build/bsp8/` at 032f9f0; no second build has confirmed its `final.odb`.
+- jilin_bsp8 (release 1.3): built once, by `make bsp8-final` from an empty
+  `build/bsp8/` at 032f9f0; no second build has confirmed its `final.odb`,
+  nor the revisions' `final.odb` files.
 - The derivative's setup stage repeats the closure's retry of pins without
   access, because the base's closure script must keep its content.
 - jilin_bsp8: the idle-power check takes the bench's real-valued variables
