@@ -591,9 +591,12 @@ Known limits
   across it.
 - In the layout each ``scan_out`` is driven from its chain's last flop and
   has no defined value in functional mode.
-- The views of release 1.2 come from the databases of its release run (run
-  record Stopped decoder). Its sign-off verdicts and any open item are listed
-  in the README.
+- The views of release 1.2 come from the databases of its release run, and
+  those of release 1.3 (``jilin_bsp8`` and its two revisions) from the
+  databases that its sign-off and release runs judged (run record Stopped
+  decoder). Their sign-off verdicts and every open item are listed in the
+  README; release 1.3 carries the derivative's floorplan-check miss
+  (utilization 44.0% on its placed database against 46 +/- 2).
 - To reach the specification's bin rate, host software issues the lanes'
   operations in the order of the cycle at which each lane reaches them and
   gives every lane work up to the same cycle, as the workload does (jilin-bsp
