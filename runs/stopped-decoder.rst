@@ -743,6 +743,10 @@ at RTL freeze and the band is the specification's starting utilization, so
 neither was changed; the release carries the miss, written down in the
 README's Known weaknesses. It replaces release 1.1.
 
+``.ci/run`` passed with an empty home folder in clean clones of 2d32406
+(16:55, before the ECO stages, beside them) and of f42b831 (18:28, the
+release 1.3 documents).
+
 
 Not run
 -------
